@@ -1,0 +1,158 @@
+Photinia-TOPO design plan
+=========================
+
+Photinia-TOPO is the multi-object topological correlator of the global
+trigger processor. It is built in ASAP7 as two hardened levels:
+``topo_tile``, one algorithm slot of about 25,000 cells, and ``topo_top``,
+about 15,000 cells of its own around ``NUM_TILES`` copies of the tile.
+``NUM_TILES`` may be 12 to 16 without changing the event rate. The ports,
+formats, registers and the exact behaviour are given in the interface
+specification (``doc/interface.rst``). This plan gives the structure,
+floorplan, clocking and the budgets behind them.
+
+Event rate and schedule
+-----------------------
+
+``clk`` runs at 1.0625 GHz (941 ps). A tile accepts one event every 24
+cycles, 22.58 ns, which is 44.3 MHz against the 40.08 MHz bunch-crossing
+rate, a margin of 10.5%. The 24 cycles hold the 21 pair slots, and the 21
+candidate reads that carry 20 triples and 15 quads, with three idle cycles.
+
+The tile's pipeline runs west to east. Cycle numbers count from the edge
+that samples ``obj_valid`` at the tile's input register.
+
+================================ =========== ===========================================
+Step                             Cycles      Note
+================================ =========== ===========================================
+input register                   0
+event buffer, presence           1           quality minima copied here
+pair slots issued                2 to 22     one slot a cycle, fixed order
+cross-pair ΔR² written           6 to 14     slots 0 to 8
+overlap vetoes complete          14          with the bank's presence vector
+pair terms written to the bank   13 to 33    eleven pair-engine stages
+candidate reads                  31 to 51    one pair, triple and quad a cycle
+adders, compares, best mass      52 to 55
+result register                  56          limit 64
+================================ =========== ===========================================
+
+Event *N* writes its bank from cycle 6 to 33 and reads it from 31 to 51.
+Event *N* + 1 writes the other bank, and event *N* + 2 writes this bank
+again from cycle 54, three cycles after its last read. The reads start once
+the term of slot 17 is written, so every term is written before its read,
+and every live bit is formed at the read, long after the last veto. All
+candidates of an event reach the compares in 21 consecutive cycles, and the
+next event's follow three cycles later, so one set of accumulators and one
+active configuration serve each event.
+
+At the top the bus passes an input register, the acceptance and selection
+stage, a register in the west strip and a register for each group of four
+tiles, so a tile samples it in cycle 4. The tile's result leaves at cycle
+60, and the capture, trigger and prescaler stages and the output register
+bring the decision to cycle 64 against the limit of 80.
+
+Pair engine arithmetic
+----------------------
+
+The mass factor cosh Δη − cos Δφ spans 3 × 10\ :sup:`-4` (Δφ of one step)
+to 1.8 × 10\ :sup:`5` (Δη of 511 steps), nine decades. It is held as the sum
+of the tables CH and CS in unsigned fixed point with 28 fraction bits: the
+smallest nonzero CS entry is then 80,848, good to 1.2 × 10\ :sup:`-5`, and
+the largest CH entry needs 46 bits, so the sum takes 47. Normalizing the
+sum to a 24-bit mantissa keeps the multiplier at 24 × 24 bits, because
+ET\ :sub:`1` · ET\ :sub:`2` fits 24 bits (4095² < 2\ :sup:`24`). The product
+is shifted right by 31 − S, between 8 and 31 places, and saturated to 24
+bits.
+
+The pair engine has eleven stages: object selection, the angular
+distances and the ET product, the table look-ups and squares, the factor
+sum, the leading-one search, the normalizing shift, the multiply in three
+stages (twelve-by-six partial products, twelve-by-twelve quarters and their
+sum), the shift by 31 − S and the saturation. No stage holds more than one
+table look-up, one adder or one partial product array.
+
+Floorplan
+---------
+
+The tile is a rectangle twice as wide as tall at 58% utilization, routed on
+M1 to M6. With about 3,750 µm² of cells after the clock tree and repair,
+the core is 6,470 µm², about 114 × 57 µm. The outline is fixed from the
+measured area at RTL freeze.
+
+Units are placed west to east in pipeline order: event buffer, pair engine,
+matrix, sum engine, compares and result. The object bus, ``cfg_apply``,
+the ring input, scan inputs, clocks and resets enter on the west edge, and
+the result, ring output and scan outputs leave on the east edge, on M4 and
+M6. The ring node and the shadow registers sit along the north edge above
+the compares, which use most of the configuration bits.
+
+The registers of the pair engine, the matrix and the sum engine are placed
+by ``flow/topo_tile/slices.tcl`` in bit-ordered slices: bit *b* of every
+stage lies in the same row band, and the stages stand in columns from west
+to east. The slices keep the nine matrix reads of a bit within one row band,
+which is the main remedy for the tile's congestion. At sign-off at least 95%
+of these registers must lie within 2 µm of their scripted sites with the
+bit order intact.
+
+The top places the tiles in two columns of ``NUM_TILES`` / 2, all in R0,
+with plain channels of at most 10 µm. A west strip holds the input
+registers and the broadcast tree. Column 0 tiles take the bus at their west
+edges, and column 1 tiles from the channel between the columns, fed through
+the horizontal channels between row pairs. An east strip holds result
+capture, triggers, prescalers, rate counters and the readout register, and
+a north strip the ring master, the reset synchronizers and the test ports.
+The top routes signals on M1 to M7, and its grid on M8 and M9 joins the
+tiles' M6 pins. The estimated die is about 270 × 535 µm.
+
+Clocks and reset
+----------------
+
+``clk`` reaches the top's registers and the tile clock pins through one
+tree, balanced against the tiles' insertion delay from their timing views.
+``ring_clk`` has a small tree from the north edge. Clock gates (ICGx1, with
+the test enable on ``scan_en``) sit at each pipeline unit, each matrix bank,
+the active configuration and each shadow group.
+
+Each external reset passes a two-stage synchronizer and a registered reset
+tree to the tiles, whose resets are synchronous. The two reset
+synchronizers are the only registers with an asynchronous clear.
+
+Scan
+----
+
+Every register other than the reset synchronizers is a scan flop. A tile
+has 16 chains, each within one clock domain and balanced in length. At the
+top, chain *j* runs through chain *j* of every tile in ring order, with the
+top's own registers at its ends. Scan shift runs at 100 MHz on both clocks,
+and the scan ports have 5 ns budgets in the ``shift`` mode.
+
+Power
+-----
+
+The tile's grid has M1 and M2 rails and M5 and M6 straps, with its pins on
+M6. The top adds M8 and M9 straps fed from the chip's bumps, each rail's
+bumps 50 µm apart as 16 µm pads, which are given to sign-off as the source
+points. The 3% static IR-drop limit is shared as 1% in the tile and 2% in
+the top, since the drops of the two levels add. SLVT cells are at most 28%
+of each level, and LVT is unrestricted.
+
+Timing budgets
+--------------
+
+Setup is judged at SS, 0.63 V, 100 °C, and hold at SS and FF, with 5% OCV
+early and late, 28 ps of setup uncertainty and 8 ps of hold uncertainty.
+
+The top's object inputs have 376 ps of input delay, the decision 470 ps
+and the readout 424 ps of output delay, and the ring ports 5 ns, all
+against the mean clock arrival.
+
+The tile's ports are budgeted from the top's floorplan. Inputs arrive 55%
+into the period (518 ps) and outputs must leave within 45% (an output delay
+of 518 ps). The longest top net, a column-1 bus net of about 250 µm, takes
+about 330 ps at SS with repeaters, which with the clock-to-output of the
+group register fits the 518 ps input budget. Every tile input and output is
+registered at its edge, so the tile spends only wire on either side of the
+boundary.
+
+The critical paths are the cosh table into the multiply and the nine
+matrix reads into the triple and quad adders. Both are pipelined in the RTL
+until placed timing at SS is within 5% of the period.
