@@ -260,6 +260,11 @@ A packet that is cut short (``ring_in_valid`` falls before its eighth byte) is
 forwarded as far as it came, and the node executes nothing of it. The next
 valid byte starts a new packet.
 
+A byte is sampled by an input register and leaves from an output register
+on the next edge. The hop byte is the one byte whose output depends on
+another input cycle: a broadcast keeps its hop, so the op byte, still at the
+input when the hop leaves, is compared on the way to the output register.
+
 While ``ring_rst_n`` is low, the node forwards nothing, executes nothing and
 drives ``ring_out_valid`` low. A packet that meets a node in reset is lost, and
 the master answers it with a time-out.
@@ -374,15 +379,34 @@ Byte  Name       Meaning
 
 The master holds one command at a time and answers every command it
 receives with exactly one response, which repeats bytes 0 to 2 of the
-command. A read's response carries the register's value. A write's response
-carries the written data. Other responses carry zero data.
+command. A read's response carries the register's value when its status is
+done, and zero otherwise. A write's response carries the written data,
+except a busy one. Busy, commit and snapshot responses carry zero data.
+
+The status byte of a response takes these values:
+
+======= ==========================================================
+Status  Meaning
+======= ==========================================================
+0x01    done
+0x02    refused by the master: bad target, unknown op, unknown or
+        read-only top address
+0x03    executed by a tile, which found the address or op unknown
+0x04    busy, not executed
+0x0A    time-out, with error
+======= ==========================================================
+
+A broadcast write, commit or snapshot accepts any valid target byte (a tile
+below ``NUM_TILES``, or 0x80). A broadcast goes round the ring with hop 255,
+and every tile executes it. A target at or above ``NUM_TILES`` other than
+0x80 is refused with 0x02 for every op.
 
 * A write or read to a tile becomes a ring packet with hop = target. The
   response's status is the returned packet's. A packet that has not returned
   64 ``ring_clk`` cycles after its first byte left is answered with error and
   time-out, and a late return is discarded.
 * A target at or above ``NUM_TILES`` (other than 0x80), or an unknown op, is
-  answered at once with the error status.
+  answered at once with status 0x02.
 * Reads and writes of the top's registers are answered at once.
 * A command whose first byte arrives while an earlier command is still
   outstanding (its response not yet begun) is not executed. It is answered
@@ -441,10 +465,12 @@ A reset of one clock domain alone leaves the other domain running. No
 shadow register is reset by either.
 
 At the top, each reset is asserted asynchronously into a two-stage
-synchronizer and released through it, then passes a registered reset tree to
-the tiles. The top's input stage leaves reset no earlier than the tiles, so
-an event accepted in the first cycle after the reset ends reaches tiles that
-are out of reset. The ring master accepts no host command while its reset is
+synchronizer and released through it, then passes a registered reset tree
+of two stages to the tiles and to the top's own units, which all leave
+reset on the same edge. Counting the first edge that samples ``rst_n`` high
+as cycle 0, events in cycles 0 to 3 are ignored, and the first event that
+can be accepted is in cycle 4. An event accepted then reaches tiles that are
+out of reset. The ring master accepts no host command while its reset is
 asserted and in the first cycle after it ends; the first command may start in
 the second cycle after ``ring_rst_n`` rises.
 
