@@ -1,0 +1,3 @@
+# Simulator for the project's own checks
+
+SIMULATE := tools/simulate.sh
