@@ -461,7 +461,13 @@ top ``ring_rst_n``    topo_top    the master and every ring node, through  2 ``r
                                   the reset tree                           cycles
 ===================== =========== ======================================== ================
 
-A reset of one clock domain alone leaves the other domain running. No
+A reset of one clock domain alone leaves the other domain running.
+
+Every control output of a tile (``res_valid``, ``ring_out_valid``) is
+defined, and low, from the last cycle of its reset. Every control output of
+the top (``decision_valid``, ``readout_valid``, ``ring_rsp_valid``) is
+defined, and low, from cycle 0, the first edge that samples its reset high,
+because the reset passes a synchronizer and a two-stage tree first. No
 shadow register is reset by either.
 
 At the top, each reset is asserted asynchronously into a two-stage

@@ -1,0 +1,64 @@
+# Scan shift and reset checks
+
+include tools/simulate.mk
+
+PYTHON ?= python3
+CHECKS_DIR := build/own_checks
+TILE_DESIGN ?= designs/topo_tile.json
+TOP_DESIGN ?= design.json
+
+# Netlists under test; point SCAN_*_NETLIST at a later stage once the flow writes one
+SCAN_TILE_NETLIST ?= build/tile/3_scan.v
+SCAN_TILE_REPORT ?= build/tile/logs/3_scan.log
+SYNTH_TILE_NETLIST ?= build/tile/synth/topo_tile.v
+SCAN_TOP_NETLIST ?= build/top/3_scan.v
+SYNTH_TOP_NETLIST ?= build/top/synth/topo_top.v
+
+TILE_CONTROLS := res_valid@clk ring_out_valid@ring_clk
+TOP_CONTROLS := decision_valid@clk readout_valid@clk ring_rsp_valid@ring_clk
+
+# The top's resets pass a synchronizer and a registered tree, so after a reset of minimum length
+# its outputs clear one cycle late, in the first cycle that samples the reset released
+TOP_IDLE := --idle-cycles 1
+
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator "$(SIMULATE)"
+RESET_X = $(PYTHON) scripts/reset_x.py --simulator "$(SIMULATE)"
+
+.PHONY: own-checks own-checks-tile own-checks-top test-own-checks
+.PHONY: scan-shift-tile reset-x-tile-rtl reset-x-tile-netlist
+.PHONY: scan-shift-top reset-x-top-rtl reset-x-top-netlist
+
+own-checks: own-checks-tile own-checks-top
+
+# Tile
+own-checks-tile: scan-shift-tile reset-x-tile-rtl reset-x-tile-netlist
+
+scan-shift-tile:
+	$(SCAN_SHIFT) --top topo_tile --netlist $(SCAN_TILE_NETLIST) --settings flow/topo_tile/config.mk \
+	  --chain-report $(SCAN_TILE_REPORT) --work $(CHECKS_DIR)/scan_shift_tile
+
+reset-x-tile-rtl:
+	$(RESET_X) --design $(TILE_DESIGN) --control $(TILE_CONTROLS) --work $(CHECKS_DIR)/reset_x_tile_rtl
+
+reset-x-tile-netlist:
+	$(RESET_X) --design $(TILE_DESIGN) --netlist $(SYNTH_TILE_NETLIST) --control $(TILE_CONTROLS) \
+	  --work $(CHECKS_DIR)/reset_x_tile_netlist
+
+# Top, with the tiles from their own netlists
+own-checks-top: scan-shift-top reset-x-top-rtl reset-x-top-netlist
+
+scan-shift-top:
+	$(SCAN_SHIFT) --top topo_top --netlist $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) --settings flow/topo_top/config.mk \
+	  --work $(CHECKS_DIR)/scan_shift_top
+
+reset-x-top-rtl:
+	$(RESET_X) --design $(TOP_DESIGN) --control $(TOP_CONTROLS) $(TOP_IDLE) --work $(CHECKS_DIR)/reset_x_top_rtl
+
+reset-x-top-netlist:
+	$(RESET_X) --design $(TOP_DESIGN) --netlist $(SYNTH_TOP_NETLIST) --blocks $(SYNTH_TILE_NETLIST) \
+	  --control $(TOP_CONTROLS) $(TOP_IDLE) --work $(CHECKS_DIR)/reset_x_top_netlist
+
+# Known good and bad cases of both checks
+test-own-checks:
+	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift_cases.py
+	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/reset_x_cases.py
