@@ -187,8 +187,10 @@ scan_out[15:0]      out              scan chain outputs
 ``res_cond`` and ``res_mass`` are zero in every cycle in which ``res_valid``
 is low.
 
-Events must be at least 24 cycles apart at a tile. The tile's testbench
-asserts the spacing, and the top never sends closer events. An event's
+Events must be at least 24 cycles apart at a tile. The spacing counts from
+the last event since the tile's reset ended, so the first event after a
+reset may follow an earlier one closely. The tile asserts the spacing in
+simulation, and the top never sends closer events. An event's
 ``cfg_apply`` is ignored unless ``obj_valid`` is high.
 
 Tile registers
@@ -256,9 +258,11 @@ shadow register's value. A write takes effect once the status byte has
 arrived. An unknown address or op sets ``error``, writes nothing and returns
 zero data for a read.
 
-A packet that is cut short (``ring_in_valid`` falls before its eighth byte) is
-forwarded as far as it came, and the node executes nothing of it. The next
-valid byte starts a new packet.
+Packets may follow each other with no idle cycle: the ninth consecutive
+valid byte starts a new packet. A packet that is cut short
+(``ring_in_valid`` falls before its eighth byte) is forwarded as far as it
+came, with its bytes changed as for a full packet, and the node executes
+nothing of it. The next valid byte starts a new packet.
 
 A byte is sampled by an input register and leaves from an output register
 on the next edge. The hop byte is the one byte whose output depends on
