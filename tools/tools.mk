@@ -1,0 +1,22 @@
+# Tool commands
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+SIM_TOOL := poppy
+
+# Synthesis reads SYNTH_TOP, SYNTH_FILES, SYNTH_SDC, SYNTH_OUT, SYNTH_THREADS, SYNTH_VT and SYNTH_BLACKBOXES
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Place and route runs one stage script a call
+PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
+
+# Equivalence: reference from the RTL, then the job
+EQUIV_REFERENCE = $(SYNTH_TOOL) ref --threads $(FLOW_THREADS)
+EQUIV_RUN = $(EQUIV_TOOL) --config
+EQUIV_JOB_TEMPLATE := tools/equivalence_job.yaml
+
+# Name of the equivalence target after the checker
+.PHONY: eqcheck-tile
+eqcheck-tile: equivalence-tile
