@@ -1,0 +1,71 @@
+# Photinia-TOPO build
+
+export FLOW_THREADS ?= 6
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+TILE_DESIGN ?= designs/topo_tile.json
+TOP_DESIGN ?= design.json
+TILE_RTL ?= $(shell $(PYTHON) scripts/design_files.py $(TILE_DESIGN))
+TOP_RTL ?= $(if $(wildcard $(TOP_DESIGN)),$(shell $(PYTHON) scripts/design_files.py $(TOP_DESIGN)),rtl/topo_pkg.sv $(filter-out rtl/topo_pkg.sv,$(wildcard rtl/*.sv)))
+
+TILE = $(MAKE) --no-print-directory -f flow/level.mk LEVEL=topo_tile RTL_FILES="$(TILE_RTL)"
+TOP = $(MAKE) --no-print-directory -f flow/level.mk LEVEL=topo_top RTL_FILES="$(TOP_RTL)"
+
+.PHONY: synth-tile floorplan-tile gplace-tile place-tile equivalence-tile picture-tile
+.PHONY: synth-top place-top picture-top early early-tile early-top test-checks ci-flow
+
+# Tile
+synth-tile:
+	$(TILE) synth
+
+floorplan-tile:
+	$(TILE) floorplan
+
+gplace-tile:
+	$(TILE) scan
+	$(PYTHON) scripts/check_floorplan.py --level topo_tile --def build/tile/3_scan.def
+
+place-tile:
+	$(TILE) repair
+	$(PYTHON) scripts/check_floorplan.py --level topo_tile --def build/tile/5_placed.def
+	$(PYTHON) scripts/check_slices.py --def build/tile/5_placed.def --sites build/tile/reports/slice_sites.csv
+
+equivalence-tile:
+	$(TILE) equivalence
+
+picture-tile:
+	$(TILE) picture
+
+picture-top:
+	$(TOP) picture PICTURE_RESOLUTION=0.3
+
+# Top
+synth-top:
+	$(TOP) synth
+
+place-top:
+	$(TILE) abstract
+	$(TOP) repair
+	$(PYTHON) scripts/check_floorplan.py --level topo_top --def build/top/5_placed.def
+
+# Early sign-off on constraints and taps
+early: early-tile early-top
+
+early-tile:
+	$(TILE) scan
+	signoff run signoff/topo_tile.toml --early build/tile/3_scan.def
+
+early-top:
+	$(TOP) synth
+	signoff run signoff/topo_top.toml --early build/top/synth/topo_top.v
+
+# Checks of the flow's own scripts on known bad inputs
+test-checks:
+	env PNR_COMMAND="$(PNR_RUN)" $(PYTHON) scripts/test_checks.py
+
+# CI subset
+ci-flow: gplace-tile equivalence-tile early test-checks
+
+include tools/tools.mk
+include scripts/checks.mk

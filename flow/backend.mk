@@ -1,0 +1,86 @@
+# Back-end stages of one level
+
+include tools/backend.mk
+
+# Ports
+export PORT_BUFFER ?= BUFx2_ASAP7_75t_R
+
+# Clock tree
+export CTS_BUFFERS ?= BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW ?= 25
+export CTS_MAX_SINK_SLEW ?= 60
+
+# Timing repair after the tree and at global route, in ps
+export SETUP_MARGIN ?= 10
+export HOLD_MARGIN ?= 5
+
+# Routing
+export CLOCK_ROUTING_LAYERS ?= M4-M6
+export ROUTING_ADJUSTMENT ?= 0.25
+export FILL_CELLS ?= DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*
+export PHYSICAL_CELLS ?= DECAP* FILLER* TAPCELL*
+
+BACKEND_INPUTS := $(COMMON) $(CONSTRAINTS) flow/$(LEVEL)/corners.tcl flow/backend.mk tools/backend.mk
+CTS_VARIABLES := PORT_BUFFER CTS_TREE_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW SETUP_MARGIN HOLD_MARGIN
+
+.PHONY: cts groute route final gds views final-picture
+
+# Clock trees, repair at both corners
+cts: repair
+	$(STAGE) $(BUILD_DIR)/stamps/cts --log $(BUILD_DIR)/logs/6_cts.log \
+	  --inputs $(BUILD_DIR)/5_placed.def $(BACKEND_INPUTS) flow/$(LEVEL)/cts.tcl \
+	  --variables $(CTS_VARIABLES) \
+	  --outputs $(BUILD_DIR)/6_cts.def -- \
+	  $(PNR_RUN) flow/$(LEVEL)/cts.tcl
+
+# Global route, repair on routed estimates
+groute: cts
+	$(STAGE) $(BUILD_DIR)/stamps/groute --log $(BUILD_DIR)/logs/7_groute.log \
+	  --inputs $(BUILD_DIR)/6_cts.def $(BACKEND_INPUTS) flow/$(LEVEL)/groute.tcl \
+	  --variables CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN \
+	  --outputs $(BUILD_DIR)/7_groute.def -- \
+	  $(PNR_RUN) flow/$(LEVEL)/groute.tcl
+
+# Fill and detailed route
+route: groute
+	$(STAGE) $(BUILD_DIR)/stamps/route --log $(BUILD_DIR)/logs/8_route.log \
+	  --inputs $(BUILD_DIR)/7_groute.def $(BACKEND_INPUTS) flow/$(LEVEL)/route.tcl \
+	  --variables FILL_CELLS \
+	  --outputs $(BUILD_DIR)/8_route.def -- \
+	  $(PNR_RUN) flow/$(LEVEL)/route.tcl
+
+# Final database, netlist, parasitics and reports
+final: route
+	$(STAGE) $(BUILD_DIR)/stamps/final --log $(BUILD_DIR)/logs/9_final.log \
+	  --inputs $(BUILD_DIR)/8_route.def $(BACKEND_INPUTS) flow/$(LEVEL)/final.tcl \
+	  --variables PHYSICAL_CELLS \
+	  --outputs $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef -- \
+	  $(PNR_RUN) flow/$(LEVEL)/final.tcl
+
+# Layout from the cells' own layouts
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) $(MACRO_LEFS)
+GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds) $(MACRO_GDS)
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+gds: final
+	$(STAGE) $(BUILD_DIR)/stamps/gds --log $(BUILD_DIR)/logs/10_gds.log \
+	  --inputs $(BUILD_DIR)/final.def scripts/gds_merge.py \
+	  --outputs $(BUILD_DIR)/final.gds -- \
+	  $(GDS_PYTHON) scripts/gds_merge.py --def $(BUILD_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --top $(DESIGN_NAME) --out $(BUILD_DIR)/final.gds
+
+# Abstract and one timing view a corner, each corner in a session of its own
+VIEW_CORNERS ?= SS TT FF
+
+views: final
+	$(STAGE) $(BUILD_DIR)/stamps/views --log $(BUILD_DIR)/logs/10_views.log \
+	  --inputs $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef $(COMMON) $(CONSTRAINTS) flow/$(LEVEL)/views.tcl \
+	  --variables VIEW_CORNERS \
+	  --outputs $(BUILD_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN_NAME)_$(shell echo $(corner) | tr A-Z a-z).lib) -- \
+	  sh -c "$(foreach corner,$(VIEW_CORNERS),FLOW_CORNER=$(corner) $(PNR_RUN) flow/$(LEVEL)/views.tcl &&) true"
+
+# Picture of the routed level
+final-picture:
+	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$(BUILD_DIR)/final.png \
+	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_splash -exit flow/common/picture.tcl

@@ -1,0 +1,49 @@
+# Tile flow settings
+
+export DESIGN_NAME = topo_tile
+export BUILD_NAME = tile
+export FUNC_SDC = constraints/topo_tile_func.sdc
+export CLOCK_PORTS = clk ring_clk
+export SHIFT_SDC = constraints/topo_tile_shift.sdc
+export MACRO_LEFS =
+export MACRO_LIBS =
+
+# Cells left out everywhere: those without a scan twin, latches and the platform's congested sizes
+export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
+
+# Synthesis
+export SYNTH_VT = LVT RVT SLVT
+export SLVT_MAX_SHARE = 28
+
+# Floorplan
+export CORE_UTILIZATION = 58
+export DIE_ASPECT_RATIO = 2.0
+export ASPECT_TOLERANCE = 0.02
+export CORE_MARGIN = 1.08
+export PLACE_SITE = asap7sc7p5t
+export TAP_CELL = TAPCELL_ASAP7_75t_R
+export TAP_DISTANCE = 25
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PIN_LAYERS = M4 M6
+export SUPPLY_PIN_LAYER = M6
+export WEST_PINS = clk rst_n ring_clk ring_rst_n obj_valid obj_data* cfg_apply ring_in_* scan_en scan_in*
+export EAST_PINS = res_* ring_out_* scan_out*
+
+# Placement
+export REPAIR_AFTER = slices
+export REPAIR_FROM = 4_slices
+export PLACE_DENSITY = 0.64
+export SLICE_UNITS = u_pair_engine u_matrix u_sum_engine
+export UNIT_ORDER = u_event_buffer u_pair_engine u_overlap u_matrix u_sum_engine u_compare u_result
+export SLICE_MAX_BITS = 48
+export SLICE_LANE_BITS = 24
+export NORTH_UNITS = u_ring_node
+export NORTH_FROM = u_sum_engine
+
+# Scan
+export SCAN_CHAINS = 16
+# Give chains 0 to 13 to clk and 14 to 15 to ring_clk, as the scan port constraints expect
+export SCAN_SHARES = clk 14 ring_clk 2
+export SCAN_BALANCE_PCT = 10
+export SCAN_AVOID_LAST = *first_stage*
