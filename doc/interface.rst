@@ -486,6 +486,9 @@ the second cycle after ``ring_rst_n`` rises.
 
 A main reset alone:
 
+* reaches the top's units and the tiles two cycles after ``rst_n`` falls,
+  through the synchronizer and the tree, so a decision due in the first two
+  cycles after the fall may still appear, and is then correct;
 * drops every event in flight. No decision appears for them, and
   ``decision_valid`` stays low until the first event accepted after the
   reset completes its 64 cycles;
@@ -499,8 +502,13 @@ A ring reset alone:
 
 * ends the command in progress without a response, and clears every ring
   node, losing the packets on the ring;
-* withdraws a pending apply request. An event already tagged completes its
-  copies, since no shadow is reset. No applied flag is reported for it;
+* withdraws a pending apply request once the reset has passed the ring
+  domain's synchronizer and tree and the request has crossed into ``clk``.
+  Until then, and at most until nine ``ring_clk`` cycles after
+  ``ring_rst_n`` rises, an event may still be tagged. The first command after
+  the reset cannot change a shadow before that. An event already tagged
+  completes its copies, in the tiles and in the top, since no shadow is
+  reset. No applied flag is reported for it;
 * withdraws a pending snapshot request;
 * leaves events, decisions and active configurations unchanged.
 

@@ -120,7 +120,10 @@ Scan
 ----
 
 Every register other than the reset synchronizers is a scan flop. A tile
-has 16 chains, each within one clock domain and balanced in length. At the
+has 16 chains, each within one clock domain and balanced in length.
+Chains 0 to 13 are on ``clk`` and chains 14 and 15 on ``ring_clk``, in
+proportion to the registers of each domain, and the top keeps the same
+split. At the
 top, chain *j* runs through chain *j* of every tile in ring order, with the
 top's own registers at its ends. Scan shift runs at 100 MHz on both clocks,
 and the scan ports have 5 ns budgets in the ``shift`` mode.

@@ -576,6 +576,26 @@ def make_exact():
             run.write_registers(tm.registers_from_config(rounds[number + 1][0]))
         for data in events[1:]:
             run.event(data)
+
+    # Saturate triple and quad sums beyond 24 bits, and never wrap them
+    heavy = [tm.make_object(4000, 0, 0, 3), tm.make_object(4000, 0, 128, 3), tm.make_object(4000, 80, 64, 3)]
+    fourth = tm.make_object(4000, -80, 192, 3)
+    empty = tm.make_object()
+    config = tm.zero_config()
+    windows = [(tm.SOURCE_TRIPLE_MASS, 10000000, MASS_MAX), (tm.SOURCE_QUAD_MASS, 10000000, MASS_MAX),
+               (tm.SOURCE_TRIPLE_MASS, 2000000, 2600000), (tm.SOURCE_QUAD_MASS, 0, 9999999),
+               (tm.SOURCE_PAIR_MASS, 3990000, 4010000)]
+    for window, (source, low, high) in zip(config["windows"], windows):
+        window.update(enable=1, source=source, low=low, high=high)
+    three = tm.encode_event(heavy + [empty] * 3, empty)
+    four = tm.encode_event(heavy + [fourth, empty, empty], empty)
+    triple = tm.tile_evaluate(config, three)["triples"][0]
+    print(f"make_cases: exact: saturated triple {triple}, conditions {tm.tile_result(config, three)} and {tm.tile_result(config, four)}")
+    run.write_registers(tm.registers_from_config(config))
+    events_for_ring(run, run.ring_clk_cycles(), lambda: live_event(rng))
+    run.event(three, apply=True)
+    run.event(four)
+    run.event(three)
     return run
 
 

@@ -80,41 +80,30 @@ def events_case():
                      masks={0: 0xFF00FF00, 2: 0x0F0F0F0F},
                      prescale={k: rng.choice((0, 1, 2, 3, 5)) for k in range(0, 16, 3)})
     case.add_config(second)
-    third = variant(second, "a3b0", select=0b0011, tiles={model.ADDR_OVERLAP: 0, model.ADDR_QUALITY: 0},
-                    prescale={k: rng.choice((1, 2, 3)) for k in range(1, 16, 2)})
+    third = variant(second, "a1b1", select=0b0101, tiles={model.ADDR_OVERLAP: 250, model.ADDR_QUALITY: 0},
+                    masks={3: 0},
+                    prescale={k: (0, 1, 2, 3, FULL_SCALE, 3, 2, 1)[k // 2] for k in range(1, 16, 2)})
     always_window(third, range(TILES))
     saturation_windows(third)
     case.add_config(third)
-    case.add_config(variant(third, "a1b1", select=0b0101, tiles={model.ADDR_OVERLAP: 250},
-                            masks={1: 0xFFFFFFFF, 3: 0},
-                            prescale={k: (0, 1, FULL_SCALE)[k % 3] for k in range(0, 16, 2)}))
     return case
 
 
 def commit_case():
     case = TopCase("commit", 303)
-    case.add_events(320)
+    case.add_events(160)
+    case.add_events(160, gaps=(24, 20, 24, 23, 25, 24, 20, 20, 24, 23, 23, 25, 25, 24, 21))
     rng, sample = case.rng, case.events[:60]
     first = physics_configuration(rng, "before", sample, 0b0100, [3] * TILES, special=(0, 15))
     always_window(first, range(TILES))
     case.add_config(first)
-    case.add_config(variant(first, "after", select=0b1011,
-                            tiles={model.ADDR_TARGET: 1_200_000, model.ADDR_WINDOW_LOW + 7: 300_000},
-                            special={(k, model.ADDR_TARGET): 200_000 * (k + 1) for k in (0, 15)},
-                            masks={0: 0x80FF0080, 3: 0x01020408},
-                            prescale={k: (2, 4, 1, 5)[k % 4] for k in range(0, 16, 3)}))
-    return case
-
-
-def spacing_case():
-    case = TopCase("spacing", 404)
-    case.add_events(300, gaps=(24, 20, 24, 23, 25, 24, 20, 20, 24, 23, 23, 25, 25, 24, 21))
-    rng, sample = case.rng, case.events[:60]
-    first = physics_configuration(rng, "first", sample, 0b0110, prescale_mix(rng, (1, 2, 3)), special=(15,))
-    always_window(first, range(TILES))
-    case.add_config(first)
-    case.add_config(variant(first, "second", select=0b1001, tiles={model.ADDR_TARGET: 400_000},
-                            masks={0: 0xFFFFFFFF}, prescale={0: 2, 5: 1}))
+    second = variant(first, "after", select=0b1011,
+                     tiles={model.ADDR_TARGET: 1_200_000, model.ADDR_WINDOW_LOW + 7: 300_000},
+                     special={(k, model.ADDR_TARGET): 200_000 * (k + 1) for k in (0, 15)},
+                     masks={0: 0x80FF0080, 3: 0x01020408},
+                     prescale={k: (2, 4, 1, 5)[k % 4] for k in range(0, 16, 3)})
+    case.add_config(second)
+    case.add_config(variant(second, "spacing", select=0b0110, masks={1: 0xFFFFFFFF}, prescale={4: 2}))
     return case
 
 
@@ -132,7 +121,7 @@ def reset_case():
 
 def main():
     folder = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).resolve().parent.parent / "tests" / "cases"
-    for build in (workload_case, events_case, commit_case, spacing_case, reset_case):
+    for build in (workload_case, events_case, commit_case, reset_case):
         case = build()
         events, lines = case.write(folder)
         print(f"make_top_cases: top_{case.name}: {events} events, {len(case.configs)} configurations, {lines} expected records")

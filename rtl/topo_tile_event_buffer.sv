@@ -132,8 +132,18 @@ module topo_tile_event_buffer
     end
   end
 
+  // Arm the check at the first reset. Before it, from a random start, the
+  // gap counter and the valid hold noise. The flag feeds only the assertion.
+  logic spacing_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && input_valid) begin
+    if (!rst_n) begin
+      spacing_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && spacing_armed && input_valid) begin
       assert_event_spacing: assert (event_gap >= 5'(EVENT_SPACING - 1));
     end
   end

@@ -85,7 +85,7 @@ module topo_tile_pair_engine
   logic [SHIFT_BITS-1:0] stage6_shift;
   logic [MANTISSA_BITS-1:0] stage6_et_product;
 
-  logic [PARTIAL_BITS-1:0] stage7_partial_ll_low;
+  logic [PARTIAL_BITS-1:QUARTER_BITS] stage7_partial_ll_low;
   logic [PARTIAL_BITS-1:0] stage7_partial_ll_high;
   logic [PARTIAL_BITS-1:0] stage7_partial_lh_low;
   logic [PARTIAL_BITS-1:0] stage7_partial_lh_high;
@@ -95,7 +95,7 @@ module topo_tile_pair_engine
   logic [PARTIAL_BITS-1:0] stage7_partial_hh_high;
   logic [SHIFT_BITS-1:0] stage7_shift;
 
-  logic [MANTISSA_BITS-1:0] stage8_partial_ll;
+  logic [MANTISSA_BITS-1:FIXED_SHIFT] stage8_partial_ll;
   logic [MANTISSA_BITS-1:0] stage8_partial_lh;
   logic [MANTISSA_BITS-1:0] stage8_partial_hl;
   logic [MANTISSA_BITS-1:0] stage8_partial_hh;
@@ -273,8 +273,16 @@ module topo_tile_pair_engine
   assign et_high = stage6_et_product[MANTISSA_BITS-1:HALF_BITS];
   assign mantissa_quarter = stage6_mantissa;
 
+  // Keep only the product bits that can reach the floored result. The low
+  // eight bits of the product come from the lowest partial alone, with no
+  // carry out of them, and the floor drops them.
+  logic [PARTIAL_BITS-1:0] partial_ll_low;
+  logic [MANTISSA_BITS-1:0] partial_ll;
+
+  assign partial_ll_low = et_low * mantissa_quarter[0];
+
   always_ff @(posedge clk) begin
-    stage7_partial_ll_low <= et_low * mantissa_quarter[0];
+    stage7_partial_ll_low <= partial_ll_low[PARTIAL_BITS-1:QUARTER_BITS];
     stage7_partial_ll_high <= et_low * mantissa_quarter[1];
     stage7_partial_lh_low <= et_low * mantissa_quarter[2];
     stage7_partial_lh_high <= et_low * mantissa_quarter[3];
@@ -286,8 +294,10 @@ module topo_tile_pair_engine
   end
 
   // Stage 8: four 12 x 12 partial products
+  assign partial_ll = (MANTISSA_BITS'(stage7_partial_ll_low) + MANTISSA_BITS'(stage7_partial_ll_high)) << QUARTER_BITS;
+
   always_ff @(posedge clk) begin
-    stage8_partial_ll <= MANTISSA_BITS'(stage7_partial_ll_low) + (MANTISSA_BITS'(stage7_partial_ll_high) << QUARTER_BITS);
+    stage8_partial_ll <= partial_ll[MANTISSA_BITS-1:FIXED_SHIFT];
     stage8_partial_lh <= MANTISSA_BITS'(stage7_partial_lh_low) + (MANTISSA_BITS'(stage7_partial_lh_high) << QUARTER_BITS);
     stage8_partial_hl <= MANTISSA_BITS'(stage7_partial_hl_low) + (MANTISSA_BITS'(stage7_partial_hl_high) << QUARTER_BITS);
     stage8_partial_hh <= MANTISSA_BITS'(stage7_partial_hh_low) + (MANTISSA_BITS'(stage7_partial_hh_high) << QUARTER_BITS);
@@ -299,7 +309,7 @@ module topo_tile_pair_engine
     logic [PRODUCT_BITS-1:0] outer;
     logic [PRODUCT_BITS-1:0] middle_low;
     logic [PRODUCT_BITS-1:0] middle_high;
-    outer = {stage8_partial_hh, stage8_partial_ll};
+    outer = {stage8_partial_hh, stage8_partial_ll, FIXED_SHIFT'(0)};
     middle_low = PRODUCT_BITS'(stage8_partial_lh) << HALF_BITS;
     middle_high = PRODUCT_BITS'(stage8_partial_hl) << HALF_BITS;
     product_sum = outer ^ middle_low ^ middle_high;

@@ -82,6 +82,7 @@ module topo_top
   logic apply_armed;
   logic event_valid;
   logic event_apply;
+  logic event_tag;
   logic [TILE_BUS_BITS-1:0] event_data;
   logic event_dropped;
 
@@ -95,6 +96,7 @@ module topo_top
     .select_shadow(select_shadow),
     .event_valid(event_valid),
     .event_apply(event_apply),
+    .event_tag(event_tag),
     .event_data(event_data),
     .event_dropped(event_dropped)
   );
@@ -161,7 +163,7 @@ module topo_top
     .sync_rst_n(main_sync_rst_n),
     .rst_n(main_unit_rst_n[UNIT_CONTROL]),
     .apply_request(apply_request),
-    .event_apply(event_apply),
+    .event_tag(event_tag),
     .applied_event(applied_event),
     .apply_armed(apply_armed),
     .result_apply(result_apply),

@@ -7,7 +7,7 @@ module topo_top_apply
   input  logic sync_rst_n,
   input  logic rst_n,
   input  logic apply_request,
-  input  logic event_apply,
+  input  logic event_tag,
   input  logic applied_event,
   output logic apply_armed,
   output logic result_apply,
@@ -15,12 +15,15 @@ module topo_top_apply
   output logic apply_done
 );
 
-  // The tag leaves the selection stage at edge 1 and the tiles sample it at
-  // edge 4, so the tagged event's results are captured at edge 61.
+  // The tag is decided in cycle 0 and leaves the selection stage at edge 1,
+  // and the tiles sample it at edge 4, so the tagged event's results are
+  // captured at edge 61. The state follows the tag itself rather than the
+  // registered copy, so that a request withdrawn in the tag's cycle cannot
+  // leave a tagged event that the top's own copies miss.
   localparam int TAG_EDGE = 1;
   localparam int TILE_EDGE = 4;
   localparam int CAPTURE_EDGE = TILE_EDGE + TILE_LATENCY + 1;
-  localparam logic [5:0] CAPTURE_TIME = 6'(CAPTURE_EDGE - TAG_EDGE - 2);
+  localparam logic [5:0] CAPTURE_TIME = 6'(CAPTURE_EDGE - TAG_EDGE - 1);
 
   typedef enum logic [1:0] {
     APPLY_IDLE,
@@ -65,7 +68,7 @@ module topo_top_apply
           end
         end
         APPLY_ARMED: begin
-          if (event_apply) begin
+          if (event_tag) begin
             state <= APPLY_TAGGED;
             tag_time <= 6'd0;
           end else if (!request_sync) begin

@@ -12,6 +12,7 @@ module topo_top_input
   input  logic [3:0] select_shadow,
   output logic event_valid,
   output logic event_apply,
+  output logic event_tag,
   output logic [TILE_BUS_BITS-1:0] event_data,
   output logic event_dropped
 );
@@ -47,19 +48,33 @@ module topo_top_input
 
   // Accept events at least 24 cycles apart
   logic [4:0] spacing;
+  logic [4:0] spacing_next;
+  logic spacing_met;
   logic accept;
   logic tag;
 
-  assign accept = input_valid && (spacing == SPACING_MET);
+  // Decide a cycle ahead whether the spacing is met, because accept drives
+  // the load enable of the whole tile bus.
+  assign accept = input_valid && spacing_met;
   assign tag = accept && apply_armed;
+  assign event_tag = tag;
+
+  always_comb begin
+    spacing_next = spacing;
+    if (accept) begin
+      spacing_next = 5'd1;
+    end else if (spacing != SPACING_MET) begin
+      spacing_next = spacing + 5'd1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       spacing <= SPACING_MET;
-    end else if (accept) begin
-      spacing <= 5'd1;
-    end else if (spacing != SPACING_MET) begin
-      spacing <= spacing + 5'd1;
+      spacing_met <= 1'b1;
+    end else begin
+      spacing <= spacing_next;
+      spacing_met <= spacing_next == SPACING_MET;
     end
   end
 

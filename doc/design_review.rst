@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by working concrete cases through it. Each fault below is given with its
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. Bench runs are named as ``BENCH:run``, where BENCH is
+``tile`` (``tb/topo_tile_tb.sv``) or ``top`` (``tb/topo_top_tb.sv``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - At the 24-cycle spacing the compares held event *N*'s triples and quads
+       while event *N* + 1's ΔR² and transverse masses arrived, so one set of
+       accumulators mixed two events and two configurations.
+     - high
+     - Every candidate source of an event is stored in its matrix bank and read
+       in 21 consecutive cycles (27 to 47), so the compares hold one event.
+     - ``tile:r1``; ``tile:exact`` changes every window at full rate
+   * - R2
+     - A late cross pair vetoed B0 after the terms of (A0, B0) were stored as
+       live, and the next event reloaded the presence bits while the sums
+       still read them.
+     - high
+     - Each bank keeps its own presence and veto vectors, and liveness is
+       formed at the read, after the last veto.
+     - ``tile:r2``
+   * - R3
+     - A 24-bit fixed-point factor cannot hold both cosh(12.8) and
+       1 − cos(2π/256): two 500 GeV objects at Δφ = 5 steps gave 0.
+     - medium
+     - Tables in fixed point with 28 fraction bits (47-bit sum), normalized to
+       a 24-bit mantissa and a shift before the 24 × 24 multiply.
+     - ``tile:table`` (every Δη and Δφ, small and large ET, both cases above)
+   * - R4
+     - The top's collection select, masks and prescalers took effect when
+       written, about 1,500 events before the tiles' windows.
+     - medium
+     - Shadow and active registers at the top, copied with the tagged event,
+       and writes refused with busy until the commit ends.
+     - ``top:commit``
+   * - R5
+     - A main reset during an apply left the tiles armed, and a ring reset
+       during a commit reached 16 tiles through 16 synchronizers.
+     - high
+     - The tiles copy on every event tagged with ``cfg_apply`` and hold no
+       armed state. The top alone decides the apply. A ring reset drops an
+       untagged request, and a main reset flushes the tagged event, so the
+       master times out with an error.
+     - ``top:reset_main`` and ``top:reset_ring`` (each reset at every step of a commit), ``tile:resets`` (a packet into a node in reset, which the top cannot show because its ring reset clears the master too)
+   * - R6
+     - An event 20 cycles after the last, tagged by the top, was ignored by
+       every tile while the top's masks switched.
+     - medium
+     - The top's input stage applies the 24-cycle rule before it tags, and
+       counts dropped events.
+     - ``top:commit`` (spacings of 20, 23, 24 and 25 cycles, with and without a commit pending)
+   * - R7
+     - With the locked ceiling of 50,000 cells, a tile of 70,000 passes.
+     - medium
+     - No change. The cell limit is a ceiling against runaway synthesis. The
+       first synthesis gives the measured count, and ``NUM_TILES`` is chosen
+       from it.
+     - the first synthesis in the run table (``runs/runs.rst``)
+   * - R8
+     - A tile of 1.7:1 at 75% utilization, or one whose latency was 56 for
+       most events and 57 for tagged ones, passed every locked check.
+     - medium
+     - Goals on the aspect ratio, the worst latency, the spread within a run
+       and the difference between runs. Utilization is measured by the
+       project's own floorplan check.
+     - the locked goals in every sign-off run, and ``scripts/check_floorplan.py`` in CI
+   * - R9
+     - A column-1 bus net is about 250 µm, not 150 µm.
+     - low
+     - The plan's figure is corrected. A repeated 250 µm net takes about
+       330 ps at SS, within the 518 ps input budget.
+     - top placement timing on the bus paths (``runs/runs.rst``); flat timing is still to come
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - A commit that times out left its request pending, so a later event
+       copied shadows that were being rewritten.
+     - high
+     - On time-out the master withdraws the request and stays busy until the
+       ``clk`` side reports that no request and no tagged event remains, and
+       a main reset cancels the request.
+     - ``top:events`` (a commit with no events times out, and no later event copies)
+   * - S2
+     - A commit sent right behind a write to the last tile could apply before
+       the write arrived.
+     - high
+     - The master holds one command at a time and answers a command that
+       arrives while another is outstanding with busy, so a commit starts only
+       after every earlier packet has returned.
+     - ``top:commit`` (a commit right behind a write to the last tile)
+   * - S3
+     - The width and overflow of triple and quad sums were not defined.
+     - medium
+     - Sums are formed at full width and saturated to 24 bits, so a high
+       bound of 0xFFFFFF means no upper limit.
+     - ``tile:exact`` (three 1000 GeV objects whose triple sum of 19.0 million saturates)
+   * - S4
+     - The prescaler's count was undefined when a commit changed its factor.
+     - medium
+     - Every count restarts at zero with the tagged event, the first trigger
+       of every F passes, and F = 0 passes none.
+     - ``top:commit`` (a recommit restarts the counts)
+   * - S5
+     - A snapshot waited for an event that never came once events stopped.
+     - medium
+     - Counters are copied in the first cycle in which none changes, and the
+       handshake has a time-out.
+     - ``top:events`` (a snapshot after the events stop)

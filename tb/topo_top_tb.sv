@@ -1,0 +1,871 @@
+// Top testbench
+
+`timescale 1ns / 1ps
+
+module topo_top_tb;
+
+  import topo_pkg::*;
+
+  localparam int AT_ONCE = 16;
+  localparam int PACKET_WAIT = 120;
+  localparam int HANDSHAKE_WAIT = HANDSHAKE_TIMEOUT + 96;
+  localparam logic [7:0] DONE = 8'h01;
+  localparam logic [7:0] ERROR = 8'h02;
+  localparam logic [7:0] BUSY = 8'h04;
+  localparam logic [7:0] TIMED_OUT = 8'h0A;
+  localparam int TOP_WORD = 16 * 32;
+  // A request withdrawn by a ring reset may still act until a command after the reset could change a shadow
+  localparam int WITHDRAW_WAIT = 9;
+
+  logic clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic rst_n;
+  logic ring_rst_n;
+  logic obj_valid;
+  logic [391:0] obj_data;
+  logic decision_valid;
+  logic [15:0] decision;
+  logic readout_valid;
+  logic [511:0] readout;
+  logic ring_cmd_valid;
+  logic [7:0] ring_cmd_data;
+  logic ring_rsp_valid;
+  logic [7:0] ring_rsp_data;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  real period_ns = 0.941;
+  string test = "workload";
+  int errors = 0;
+
+  // Shadow registers as the bench has written them
+  logic [31:0] tile_shadow [16][32];
+  bit tile_known [16][32];
+  logic [31:0] top_shadow [32];
+  bit top_known [32];
+
+  topo_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .obj_valid(obj_valid),
+    .obj_data(obj_data),
+    .decision_valid(decision_valid),
+    .decision(decision),
+    .readout_valid(readout_valid),
+    .readout(readout),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_cmd_valid(ring_cmd_valid),
+    .ring_cmd_data(ring_cmd_data),
+    .ring_rsp_valid(ring_rsp_valid),
+    .ring_rsp_data(ring_rsp_data),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  topo_top_scoreboard board (
+    .clk(clk),
+    .rst_n(rst_n),
+    .obj_valid(obj_valid),
+    .obj_data(obj_data),
+    .decision_valid(decision_valid),
+    .decision(decision),
+    .readout_valid(readout_valid),
+    .readout(readout)
+  );
+
+  topo_top_host host (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_cmd_valid(ring_cmd_valid),
+    .ring_cmd_data(ring_cmd_data),
+    .ring_rsp_valid(ring_rsp_valid),
+    .ring_rsp_data(ring_rsp_data)
+  );
+
+  // Clocks
+  initial begin
+    real high;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high) clk = 1'b1;
+      #(high) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 ring_clk = ~ring_clk;
+  end
+
+  // Watchdog
+  initial begin
+    #200us;
+    fail("watchdog: the run did not finish");
+    finish();
+  end
+
+  function automatic void fail(string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR: bench @%0t: %s", $time, text);
+  endfunction
+
+  function automatic void finish();
+    int total;
+    total = errors + board.errors + host.errors;
+    board.print_figures(test == "workload");
+    if (total == 0) begin
+      $display("test %s: all checks passed", test);
+      $display("BENCH PASS");
+    end else begin
+      $display("test %s: %0d errors", test, total);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  // Register fields that a read returns
+  function automatic logic [31:0] tile_field_mask(logic [7:0] address);
+    if (address == ADDR_OVERLAP)
+      return 32'h0007_FFFF;
+    if (address == ADDR_QUALITY)
+      return 32'h0000_000F;
+    if (address == ADDR_WINDOW_CONTROL)
+      return 32'hFFFF_FFFF;
+    return 32'h00FF_FFFF;
+  endfunction
+
+  function automatic logic [31:0] top_field_mask(logic [7:0] address);
+    if (address == ADDR_COLLECTION_SELECT)
+      return 32'h0000_000F;
+    if (address >= ADDR_PRESCALE)
+      return 32'h00FF_FFFF;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  function automatic bit tile_address(int address);
+    return address <= 3 || (address >= 8 && address < 24);
+  endfunction
+
+  function automatic bit top_config_address(int address);
+    return address <= 4 || (address >= 16 && address < 32);
+  endfunction
+
+  // Host commands
+
+  task automatic command(input logic [7:0] target, input logic [7:0] op, input logic [7:0] address,
+                         input logic [31:0] data, input int limit, output logic [7:0] status,
+                         output logic [31:0] value);
+    logic [63:0] response;
+    bit found;
+    host.send(target, op, address, data);
+    host.flush();
+    host.receive(response, found, limit);
+    status = response[7:0];
+    value = response[39:8];
+    if (!found) begin
+      fail($sformatf("no response within %0d ring cycles to command %02x %02x %02x", limit, target, op, address));
+      status = 8'hFF;
+    end else if (response[63:40] != {target, op, address}) begin
+      fail($sformatf("response %016x does not repeat command %02x %02x %02x", response, target, op, address));
+    end
+  endtask
+
+  task automatic expect_command(input logic [7:0] target, input logic [7:0] op, input logic [7:0] address,
+                                input logic [31:0] data, input logic [7:0] want_status, input bit check_value,
+                                input logic [31:0] want_value, input string what);
+    logic [7:0] status;
+    logic [31:0] value;
+    int limit;
+    limit = (target < 8'h80 && (op == OP_WRITE || op == OP_READ || op == OP_BROADCAST)) ? PACKET_WAIT : AT_ONCE;
+    command(target, op, address, data, limit, status, value);
+    if (status == 8'hFF)
+      return;
+    if (want_status[0] ? status != want_status : (status & 8'h0E) != want_status)
+      fail($sformatf("%s: status %02x, expected %02x", what, status, want_status));
+    if (check_value && value != want_value)
+      fail($sformatf("%s: data %08x, expected %08x", what, value, want_value));
+  endtask
+
+  task automatic tile_write(input int tile, input logic [7:0] address, input logic [31:0] data);
+    expect_command(8'(tile), OP_WRITE, address, data, DONE, 1, data, $sformatf("write tile %0d %02x", tile, address));
+    tile_shadow[tile][address] = data;
+    tile_known[tile][address] = 1;
+  endtask
+
+  task automatic broadcast_write(input logic [7:0] address, input logic [31:0] data);
+    expect_command(8'h00, OP_BROADCAST, address, data, DONE, 1, data, $sformatf("broadcast %02x", address));
+    for (int k = 0; k < 16; k++) begin
+      tile_shadow[k][address] = data;
+      tile_known[k][address] = 1;
+    end
+  endtask
+
+  task automatic tile_read(input int tile, input logic [7:0] address);
+    expect_command(8'(tile), OP_READ, address, 0, DONE, tile_known[tile][address],
+                   tile_shadow[tile][address] & tile_field_mask(address), $sformatf("read tile %0d %02x", tile, address));
+  endtask
+
+  task automatic top_write(input logic [7:0] address, input logic [31:0] data);
+    expect_command(TARGET_TOP, OP_WRITE, address, data, DONE, 1, data, $sformatf("write top %02x", address));
+    top_shadow[address] = data;
+    top_known[address] = 1;
+  endtask
+
+  task automatic top_read(input logic [7:0] address);
+    expect_command(TARGET_TOP, OP_READ, address, 0, DONE, top_known[address],
+                   top_shadow[address] & top_field_mask(address), $sformatf("read top %02x", address));
+  endtask
+
+  task automatic read_tile_count();
+    logic [7:0] status;
+    logic [31:0] value;
+    command(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, 0, AT_ONCE, status, value);
+    if (status != DONE || value < 12 || value > 16)
+      fail($sformatf("TILE_COUNT read: status %02x, value %0d", status, value));
+    else
+      board.tile_count = int'(value);
+    $display("bench: TILE_COUNT is %0d", value);
+  endtask
+
+  // Write every shadow register that differs from a configuration: the value most tiles take by broadcast, then the rest
+  task automatic program_config(input int config_id);
+    int writes;
+    writes = 0;
+    for (int address = 0; address < 32; address++) begin
+      logic [31:0] common;
+      int best;
+      int stale;
+      if (!tile_address(address))
+        continue;
+      best = 0;
+      common = board.config_word(config_id, address);
+      for (int k = 0; k < board.tile_count; k++) begin
+        int count;
+        count = 0;
+        for (int j = 0; j < board.tile_count; j++)
+          count += int'(board.config_word(config_id, j * 32 + address) == board.config_word(config_id, k * 32 + address));
+        if (count > best) begin
+          best = count;
+          common = board.config_word(config_id, k * 32 + address);
+        end
+      end
+      stale = 0;
+      for (int k = 0; k < board.tile_count; k++)
+        if (board.config_word(config_id, k * 32 + address) == common && (!tile_known[k][address] || tile_shadow[k][address] != common))
+          stale++;
+      if (stale > 1 || (stale == 1 && best == board.tile_count)) begin
+        broadcast_write(8'(address), common);
+        writes++;
+      end
+      for (int k = 0; k < board.tile_count; k++) begin
+        logic [31:0] word;
+        word = board.config_word(config_id, k * 32 + address);
+        if (!tile_known[k][address] || tile_shadow[k][address] != word) begin
+          tile_write(k, 8'(address), word);
+          writes++;
+        end
+      end
+    end
+    for (int address = 0; address < 32; address++) begin
+      logic [31:0] word;
+      if (!top_config_address(address) || (address >= 16 + board.tile_count))
+        continue;
+      word = board.config_word(config_id, TOP_WORD + address);
+      if (!top_known[address] || top_shadow[address] != word) begin
+        top_write(8'(address), word);
+        writes++;
+      end
+    end
+    $display("bench: shadows hold configuration %0d after %0d writes, at %0.1f us", config_id, writes, $realtime / 1000.0);
+  endtask
+
+  // Read back a sample of the shadows
+  task automatic check_shadows();
+    int last;
+    last = board.tile_count - 1;
+    tile_read(0, ADDR_WINDOW_CONTROL);
+    tile_read(last, ADDR_OVERLAP);
+    tile_read(last / 2, ADDR_QUALITY);
+    top_read(ADDR_COLLECTION_SELECT);
+    top_read(8'(ADDR_TRIGGER_MASK + 3));
+    top_read(8'(ADDR_PRESCALE + last));
+  endtask
+
+  task automatic send_commit(input int config_id);
+    host.send(TARGET_TOP, OP_COMMIT, 8'h00, 0);
+    host.flush();
+    board.commit_begin(config_id);
+  endtask
+
+  task automatic finish_commit(input string what, input bit may_time_out);
+    logic [63:0] response;
+    bit found;
+    host.receive(response, found, HANDSHAKE_WAIT);
+    if (!found) begin
+      fail($sformatf("%s: no response to commit", what));
+      board.commit_closed();
+    end else if (response[63:40] != {TARGET_TOP, OP_COMMIT, 8'h00}) begin
+      fail($sformatf("%s: response %016x is not the commit's", what, response));
+      board.commit_closed();
+    end else if (response[7:0] == DONE && response[39:8] == 0) begin
+      if (board.debug)
+        $display("bench: commit done, clk cycle %0d", board.cycle);
+      board.commit_done();
+    end else if (may_time_out && (response[7:0] & 8'h0E) == TIMED_OUT && response[39:8] == 0) begin
+      board.commit_closed();
+    end else begin
+      fail($sformatf("%s: commit response %016x", what, response));
+      board.commit_closed();
+    end
+  endtask
+
+  task automatic commit_config(input int config_id);
+    send_commit(config_id);
+    finish_commit($sformatf("commit of configuration %0d", config_id), 0);
+    if (board.configuration() != config_id)
+      fail($sformatf("configuration %0d not in force after its commit", config_id));
+    $display("bench: configuration %0d committed", config_id);
+  endtask
+
+  // Snapshot and the reads of its registers
+  task automatic snapshot(input string what);
+    logic [7:0] status;
+    logic [31:0] value;
+    board.snapshot_begin();
+    command(TARGET_TOP, OP_SNAPSHOT, 8'h00, 0, HANDSHAKE_WAIT, status, value);
+    board.snapshot_end();
+    if (status != DONE || value != 0)
+      fail($sformatf("%s: snapshot status %02x data %08x", what, status, value));
+  endtask
+
+  task automatic read_snapshot_register(input logic [7:0] address);
+    logic [7:0] status;
+    logic [31:0] value;
+    command(TARGET_TOP, OP_READ, address, 0, AT_ONCE, status, value);
+    if (status != DONE)
+      fail($sformatf("read of snapshot register %02x: status %02x", address, status));
+    else
+      board.check_snapshot(address, value);
+  endtask
+
+  // Read every counter, or one tile in five
+  task automatic read_counters(input bit all);
+    for (int k = 0; k < board.tile_count; k++)
+      if (all || k % 5 == 1) begin
+        read_snapshot_register(8'(ADDR_RATE_BEFORE + k));
+        read_snapshot_register(8'(ADDR_RATE_AFTER + k));
+      end
+    read_snapshot_register(ADDR_DROPPED_EVENTS);
+  endtask
+
+  // Both resets, long enough for the start of a run
+  task automatic start_up(input string case_name, input int main_cycles, input int ring_cycles);
+    board.load(case_name);
+    fork
+      board.main_reset(main_cycles);
+      host.ring_reset(ring_cycles);
+    join
+    host.idle(2);
+    board.wait_cycles(8);
+    read_tile_count();
+  endtask
+
+  // Runs
+
+  task automatic run_workload();
+    start_up("workload", 10, 3);
+    program_config(1);
+    board.start_stream();
+    commit_config(1);
+    board.measure_interval = 1;
+    board.wait_events(220);
+    board.drain();
+    board.measure_interval = 0;
+    snapshot("workload");
+    read_counters(1);
+  endtask
+
+  // Responses refused by the master or by a tile
+  task automatic error_cases();
+    logic [7:0] status;
+    logic [31:0] value;
+    expect_command(8'(board.tile_count), OP_READ, ADDR_TARGET, 0, ERROR, 0, 0, "read of a tile beyond NUM_TILES");
+    expect_command(8'h7F, OP_WRITE, ADDR_TARGET, 32'h1234, ERROR, 0, 0, "write to target 0x7f");
+    expect_command(8'h00, 8'h06, ADDR_TARGET, 0, ERROR, 0, 0, "unknown op 0x06");
+    expect_command(8'h00, 8'h00, ADDR_TARGET, 0, ERROR, 0, 0, "unknown op 0x00");
+    expect_command(TARGET_TOP, OP_WRITE, ADDR_TILE_COUNT, 32'h5, ERROR, 0, 0, "write to TILE_COUNT");
+    expect_command(TARGET_TOP, OP_WRITE, 8'(ADDR_RATE_BEFORE + 3), 32'h5, ERROR, 0, 0, "write to RATE_BEFORE_3");
+    expect_command(TARGET_TOP, OP_WRITE, 8'h05, 32'h5, ERROR, 0, 0, "write to top address 0x05");
+    expect_command(TARGET_TOP, OP_WRITE, 8'h7E, 32'h5, ERROR, 0, 0, "write to top address 0x7e");
+    expect_command(8'h02, OP_READ, 8'h04, 0, 8'h03, 1, 0, "read of tile address 0x04");
+    expect_command(8'h05, OP_WRITE, 8'h18, 32'hCAFE, 8'h03, 1, 32'hCAFE, "write to tile address 0x18");
+    expect_command(8'(board.tile_count - 1), OP_READ, 8'hFF, 0, 8'h03, 1, 0, "read of tile address 0xff");
+
+    // Cut-short commands are discarded without a response
+    host.send(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, 0, 5);
+    host.send(8'h01, OP_WRITE, ADDR_TARGET, 32'h77, 1);
+    host.flush();
+    host.quiet(40, "cut-short commands");
+    read_tile_count();
+  endtask
+
+  task automatic run_events();
+    logic [63:0] response;
+    bit found;
+    longint sent;
+    start_up("events", 10, 3);
+    error_cases();
+    program_config(1);
+    check_shadows();
+
+    // A commit with no event to carry it times out
+    send_commit(1);
+    sent = host.ring_cycle;
+    host.receive(response, found, HANDSHAKE_WAIT);
+    if (!found || response != {TARGET_TOP, OP_COMMIT, 8'h00, 32'h0, response[7:0]} || (response[7:0] & 8'h0E) != TIMED_OUT)
+      fail($sformatf("commit with no events: response %016x", response));
+    else if (host.last_start < sent + HANDSHAKE_TIMEOUT - 2)
+      fail($sformatf("commit with no events answered after %0d ring cycles", host.last_start - sent));
+    board.commit_closed();
+
+    // Later events keep the reset configuration, with every window disabled and masks zero
+    board.start_stream();
+    board.wait_events(16);
+    board.drain();
+
+    // A snapshot with events stopped completes at once
+    sent = host.ring_cycle;
+    snapshot("snapshot with events stopped");
+    if (host.last_start > sent + 8 + 32)
+      fail($sformatf("snapshot with events stopped answered after %0d ring cycles", host.last_start - sent));
+    read_counters(0);
+
+    for (int config_id = 1; config_id < board.config_count; config_id++) begin
+      program_config(config_id);
+      board.start_stream();
+      commit_config(config_id);
+      board.wait_events(36);
+      board.drain();
+      snapshot($sformatf("configuration %0d", config_id));
+      read_counters(config_id == board.config_count - 1);
+    end
+  endtask
+
+  // Next response, checked against the command that it answers
+  task automatic expect_response(input logic [7:0] target, input logic [7:0] op, input logic [7:0] address,
+                                 input logic [7:0] want_status, input int limit, input string what,
+                                 output logic [31:0] value);
+    logic [63:0] response;
+    bit found;
+    host.flush();
+    host.receive(response, found, limit);
+    value = response[39:8];
+    if (!found)
+      fail($sformatf("%s: no response", what));
+    else if (response[63:40] != {target, op, address})
+      fail($sformatf("%s: response %016x, expected one to %02x %02x %02x", what, response, target, op, address));
+    else if (want_status[0] ? response[7:0] != want_status : (response[7:0] & 8'h0E) != want_status)
+      fail($sformatf("%s: status %02x, expected %02x", what, response[7:0], want_status));
+  endtask
+
+  task automatic run_commit();
+    logic [31:0] value;
+    longint mark;
+    int last;
+    int gaps[5] = '{20, 23, 25, 24, 20};
+    int config_id = 2;
+    start_up("commit", 10, 3);
+    last = board.tile_count - 1;
+    program_config(1);
+    board.start_stream();
+    commit_config(1);
+    board.wait_events(6);
+
+    // Recommit the same shadows, so that only the prescaler counts restart
+    for (int n = 0; n < 3; n++) begin
+      commit_config(1);
+      board.wait_events(1 + n);
+    end
+
+    // Shadow writes in traffic change nothing until the commit
+    program_config(2);
+    board.wait_events(4);
+
+    // A write and a read sent during the commit: busy, then dropped
+    mark = host.bytes_sent + 8;
+    host.send(TARGET_TOP, OP_COMMIT, 8'h00, 0);
+    host.send(TARGET_TOP, OP_WRITE, ADDR_TRIGGER_MASK, 32'h0000_0001);
+    host.send(TARGET_TOP, OP_READ, ADDR_COLLECTION_SELECT, 0);
+    host.wait_sent(mark);
+    board.commit_begin(2);
+    finish_commit("commit with a write behind it", 0);
+    expect_response(TARGET_TOP, OP_WRITE, ADDR_TRIGGER_MASK, BUSY, AT_ONCE, "write during a commit", value);
+    host.quiet(60, "third command during a commit");
+    top_read(ADDR_TRIGGER_MASK);
+    board.wait_events(4);
+
+    // A commit right behind a write to the last tile is busy and changes nothing
+    program_config(1);
+    host.send(8'(last), OP_WRITE, ADDR_WINDOW_CONTROL, tile_shadow[last][ADDR_WINDOW_CONTROL]);
+    host.send(TARGET_TOP, OP_COMMIT, 8'h00, 0);
+    expect_response(8'(last), OP_WRITE, ADDR_WINDOW_CONTROL, DONE, PACKET_WAIT, "write to the last tile", value);
+    if (value != tile_shadow[last][ADDR_WINDOW_CONTROL])
+      fail($sformatf("write to the last tile: data %08x", value));
+    expect_response(TARGET_TOP, OP_COMMIT, 8'h00, BUSY, AT_ONCE, "commit behind a write", value);
+    board.wait_events(8);
+    if (board.configuration() != 2)
+      fail("a busy commit changed the configuration");
+    commit_config(1);
+    board.wait_events(4);
+
+    // Snapshot while events arrive, then with events stopped
+    snapshot("snapshot in traffic");
+    read_counters(0);
+    board.drain();
+    snapshot("snapshot after traffic");
+    read_counters(0);
+
+    // Mixed spacings of 20 to 25 cycles, with and without a commit pending
+    board.next_event = 160;
+    program_config(2);
+    board.start_stream();
+    commit_config(2);
+    board.wait_events(24);
+    foreach (gaps[n]) begin
+      config_id = 5 - config_id;
+      program_config(config_id);
+      board.start_stream(gaps[n]);
+      board.wait_events(3);
+      commit_config(config_id);
+      board.wait_events(5);
+    end
+    foreach (gaps[n]) begin
+      board.start_stream(gaps[n]);
+      board.wait_events(4);
+    end
+    board.drain();
+    snapshot("after the spacings");
+    read_counters(1);
+  endtask
+
+  // Both resets at their minimum length, overlapping, with a command queued for the first chance after
+  task automatic both_resets();
+    fork
+      host.ring_reset(2);
+      begin
+        wait (!ring_rst_n);
+        board.main_reset(2);
+      end
+      begin
+        wait (!ring_rst_n);
+        host.send(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, 0);
+      end
+    join
+  endtask
+
+  task automatic run_resets();
+    logic [31:0] value;
+    int last;
+    board.load("reset");
+    board.resume_delay = 5;
+
+    // From the random start, both at minimum length, with an event and a command at the first chance
+    fork
+      host.ring_reset(2);
+      board.main_reset(2);
+      board.start_stream();
+      begin
+        wait (host.reset_countdown != 0);
+        host.send(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, 0);
+      end
+    join
+    expect_response(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, DONE, AT_ONCE, "first command after both resets", value);
+    if (value < 12 || value > 16)
+      fail($sformatf("TILE_COUNT is %0d", value));
+    board.tile_count = int'(value);
+    last = board.tile_count - 1;
+    board.wait_events(3);
+    program_config(1);
+    commit_config(1);
+    board.wait_events(3);
+
+    // Main reset alone in traffic, with a packet on the ring
+    host.send(8'(last), OP_READ, ADDR_TARGET, 0);
+    host.flush();
+    host.idle(4);
+    board.main_reset(2);
+    expect_response(8'(last), OP_READ, ADDR_TARGET, DONE, PACKET_WAIT, "read across a main reset", value);
+    if (value != (tile_shadow[last][ADDR_TARGET] & tile_field_mask(ADDR_TARGET)))
+      fail($sformatf("read across a main reset: data %08x", value));
+    board.wait_events(4);
+    if (board.configuration() != 0)
+      fail("configuration not cleared by the main reset");
+    read_counters(0);
+    commit_config(1);
+    board.wait_events(3);
+
+    // Ring reset alone in traffic, with a packet on the ring
+    host.send(8'(last), OP_READ, ADDR_TARGET, 0);
+    host.flush();
+    host.idle(6);
+    fork
+      host.ring_reset(2);
+      begin
+        wait (!ring_rst_n);
+        host.send(TARGET_TOP, OP_READ, ADDR_COLLECTION_SELECT, 0);
+      end
+    join
+    expect_response(TARGET_TOP, OP_READ, ADDR_COLLECTION_SELECT, DONE, AT_ONCE, "first command after a ring reset", value);
+    if (value != (top_shadow[ADDR_COLLECTION_SELECT] & top_field_mask(ADDR_COLLECTION_SELECT)))
+      fail($sformatf("COLLECTION_SELECT read after a ring reset: %08x", value));
+    host.quiet(80, "packet lost in a ring reset");
+
+    // Ring reset in the middle of a command
+    host.send(TARGET_TOP, OP_WRITE, 8'(ADDR_PRESCALE + 1), 32'h00AB_CDEF);
+    host.idle(4);
+    host.ring_reset(3);
+    host.quiet(30, "command cut by a ring reset");
+    top_read(8'(ADDR_PRESCALE + 1));
+    board.wait_events(2);
+    if (board.configuration() != 1)
+      fail("configuration changed by a ring reset");
+
+    // Both at minimum length in traffic
+    both_resets();
+    expect_response(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, DONE, AT_ONCE, "first command after both resets", value);
+    board.wait_events(3);
+    commit_config(1);
+    board.wait_events(2);
+
+    // A long main reset with events offered during it
+    board.present_in_reset = 1;
+    board.main_reset(40);
+    board.present_in_reset = 0;
+    board.wait_events(3);
+    board.drain();
+    snapshot("after the resets");
+    read_counters(1);
+  endtask
+
+  // From a random start: both resets at minimum length, then events and commands in the reset configuration
+  task automatic run_random_start();
+    logic [31:0] value;
+    board.load("reset");
+    fork
+      host.ring_reset(2);
+      board.main_reset(2);
+      board.start_stream();
+      begin
+        wait (host.reset_countdown != 0);
+        host.send(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, 0);
+      end
+    join
+    expect_response(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, DONE, AT_ONCE, "first command after both resets", value);
+    if (value >= 12 && value <= 16)
+      board.tile_count = int'(value);
+    board.wait_events(6);
+    read_counters(0);
+
+    // Drops after a reset from the random start are counted from zero
+    board.start_stream(20);
+    board.wait_events(8);
+    board.drain();
+    snapshot("after the random start");
+    read_counters(0);
+    both_resets();
+    expect_response(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, DONE, AT_ONCE, "first command after both resets", value);
+    board.start_stream();
+    board.wait_events(4);
+    board.drain();
+  endtask
+
+  // A commit response that arrived before a reset, if any
+  task automatic early_commit_response(input bit switched, input string what);
+    logic [63:0] response;
+    bit found;
+    if (host.responses.size() == 0)
+      return;
+    host.receive(response, found, 1);
+    if (response[63:40] != {TARGET_TOP, OP_COMMIT, 8'h00} || response[7:0] != DONE || !switched)
+      fail($sformatf("%s: response %016x before the reset", what, response));
+  endtask
+
+  task automatic run_reset_main();
+    logic [63:0] response;
+    bit found;
+    int current;
+    int other;
+    int offset;
+    int switches;
+    start_up("reset", 10, 3);
+    program_config(1);
+    board.start_stream();
+    commit_config(1);
+    current = 1;
+    other = 2;
+    program_config(other);
+
+    // Main reset at points from the commit's request to its applied flag
+    for (int trial = 0; trial < 9; trial++) begin
+      offset = trial * 19 + (trial % 4) * 3;
+      switches = board.switches;
+      send_commit(other);
+      board.wait_cycles(offset);
+      board.main_reset(2);
+      if (trial == 4) begin
+        host.receive(response, found, HANDSHAKE_WAIT);
+        if (!found || response[63:40] != {TARGET_TOP, OP_COMMIT, 8'h00} ||
+            !((response[7:0] & 8'h0E) == TIMED_OUT || (response[7:0] == DONE && board.switches > switches)))
+          fail($sformatf("commit across a main reset %0d cycles after its request: response %016x", offset, response));
+      end else begin
+        host.ring_reset(2);
+        early_commit_response(board.switches > switches, "commit across a main reset");
+      end
+      board.wait_events(3);
+      if (board.configuration() != 0)
+        fail($sformatf("main reset %0d cycles into a commit left configuration %0d", offset, board.configuration()));
+      commit_config(other);
+      other = current;
+      current = 3 - other;
+      program_config(other);
+    end
+
+    // Main reset at points of a snapshot, with events dropped after it
+    program_config(current);
+    for (int trial = 0; trial < 4; trial++) begin
+      offset = trial * 17;
+      board.snapshot_begin();
+      host.send(TARGET_TOP, OP_SNAPSHOT, 8'h00, 0);
+      host.flush();
+      board.wait_cycles(offset);
+      board.start_stream(20);
+      board.main_reset(2);
+      if (trial == 2) begin
+        host.receive(response, found, HANDSHAKE_WAIT);
+        if (!found || response[63:40] != {TARGET_TOP, OP_SNAPSHOT, 8'h00} ||
+            !((response[7:0] & 8'h0E) == TIMED_OUT || response[7:0] == DONE))
+          fail($sformatf("snapshot across a main reset %0d cycles after its request: response %016x", offset, response));
+      end else begin
+        host.ring_reset(2);
+        if (host.responses.size() != 0) begin
+          host.receive(response, found, 1);
+          if (response[63:40] != {TARGET_TOP, OP_SNAPSHOT, 8'h00} || response[7:0] != DONE)
+            fail($sformatf("snapshot across a main reset: response %016x before the ring reset", response));
+        end
+      end
+      board.wait_events(3);
+      read_counters(0);
+      board.start_stream();
+      commit_config(current);
+    end
+    board.drain();
+    snapshot("after the main resets");
+    read_counters(1);
+  endtask
+
+  task automatic run_reset_ring();
+    logic [63:0] response;
+    logic [31:0] value;
+    bit found;
+    int current;
+    int other;
+    start_up("reset", 10, 3);
+    program_config(1);
+    board.start_stream();
+    commit_config(1);
+    current = 1;
+    other = 2;
+    program_config(other);
+
+    // Ring reset at each ring cycle from the commit's request to its applied flag
+    for (int offset = 0; offset < 14; offset++) begin
+      int errors_before;
+      errors_before = board.errors;
+      send_commit(other);
+      host.idle(offset);
+      fork
+        host.ring_reset(2);
+        begin
+          wait (!ring_rst_n);
+          host.send(TARGET_TOP, OP_READ, ADDR_COLLECTION_SELECT, 0);
+        end
+      join
+      host.idle(WITHDRAW_WAIT);
+      board.commit_withdrawn(0);
+      host.receive(response, found, AT_ONCE);
+      if (found && response[63:40] == {TARGET_TOP, OP_COMMIT, 8'h00}) begin
+        if (response[7:0] != DONE)
+          fail($sformatf("commit before a ring reset: response %016x", response));
+        board.commit_done();
+        host.receive(response, found, AT_ONCE);
+      end
+      if (!found || response[63:40] != {TARGET_TOP, OP_READ, ADDR_COLLECTION_SELECT} || response[7:0] != DONE)
+        fail($sformatf("read after a ring reset %0d cycles into a commit: response %016x", offset, response));
+      else if (response[39:8] != (top_shadow[ADDR_COLLECTION_SELECT] & 32'hF))
+        fail($sformatf("COLLECTION_SELECT shadow %08x after a ring reset", response[39:8]));
+      board.wait_events(4);
+      board.commit_closed();
+      if (board.configuration() != current && board.configuration() != other)
+        fail($sformatf("ring reset %0d cycles into a commit: configuration not settled", offset));
+
+      // Commit again after a mismatch, so that the prescaler counts of the bench and the design agree
+      if (board.errors != errors_before || board.configuration() < 0)
+        commit_config(other);
+      $display("bench: ring reset %0d cycles into a commit %s", offset,
+               board.configuration() == other ? "after the tagged event: new configuration" : "before any tag: old configuration");
+      if (board.configuration() == other) begin
+        other = current;
+        current = 3 - other;
+        program_config(other);
+      end
+    end
+
+    // Ring reset at each ring cycle of a snapshot
+    for (int offset = 0; offset < 5; offset++) begin
+      board.snapshot_begin();
+      host.send(TARGET_TOP, OP_SNAPSHOT, 8'h00, 0);
+      host.flush();
+      host.idle(offset);
+      host.ring_reset(2);
+      host.receive(response, found, 1);
+      host.idle(WITHDRAW_WAIT);
+      if (found) begin
+        if (response[63:40] != {TARGET_TOP, OP_SNAPSHOT, 8'h00} || response[7:0] != DONE)
+          fail($sformatf("snapshot before a ring reset: response %016x", response));
+        board.snapshot_end();
+      end else begin
+        board.snapshot_withdrawn();
+      end
+      $display("bench: ring reset %0d cycles into a snapshot, %s", offset,
+               found ? $sformatf("after its response in ring cycle %0d", host.last_start) : "before its response");
+      read_counters(0);
+    end
+    board.drain();
+    snapshot("after the ring resets");
+    read_counters(1);
+  endtask
+
+  // Main
+
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    $display("bench: test %s, clk period %0.3f ns", test, period_ns);
+    case (test)
+      "workload": run_workload();
+      "events": run_events();
+      "commit": run_commit();
+      "resets": run_resets();
+      "reset_main": run_reset_main();
+      "reset_ring": run_reset_ring();
+      "random_start": run_random_start();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish();
+  end
+
+endmodule
