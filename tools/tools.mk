@@ -20,3 +20,8 @@ EQUIV_JOB_TEMPLATE := tools/equivalence_job.yaml
 # Name of the equivalence target after the checker
 .PHONY: eqcheck-tile
 eqcheck-tile: equivalence-tile
+
+# Tools that the machine must provide
+.PHONY: check-tools
+check-tools:
+	@for tool in gatesyn laypnr eqcheck poppy; do command -v $$tool >/dev/null || { echo "missing tool $$tool"; exit 1; }; done
