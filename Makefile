@@ -45,9 +45,30 @@ synth-top:
 	$(TOP) synth
 
 place-top:
-	$(TILE) abstract
+	$(TILE) views
 	$(TOP) repair
 	$(PYTHON) scripts/check_floorplan.py --level topo_top --def build/top/5_placed.def
+
+# Top back end
+TOP_SIGNOFF_THREADS ?= 6
+TOP_STAGES := cts-top groute-top route-top final-top gds-top bumps-top
+
+.PHONY: $(TOP_STAGES) final-picture-top signoff-partial-top signoff-top
+
+$(TOP_STAGES): %-top:
+	$(TILE) views gds
+	$(TOP) $*
+
+final-picture-top: final-top
+	$(TOP) final-picture PICTURE_RESOLUTION=0.3
+
+# Timing, clocks and layout checks between layouts
+signoff-partial-top: gds-top
+	signoff run signoff/topo_top.toml --only slack,electrical,clocks,placement,routing --out build/signoff/top_partial -j $(TOP_SIGNOFF_THREADS)
+
+# Whole sign-off, never beside another one because of its memory
+signoff-top: gds-top bumps-top
+	signoff run signoff/topo_top.toml --out build/signoff/top_full -j $(TOP_SIGNOFF_THREADS)
 
 # Early sign-off on constraints and taps
 early: early-tile early-top
@@ -66,6 +87,11 @@ test-checks:
 
 # CI subset
 ci-flow: gplace-tile equivalence-tile early test-checks
+
+# Every test that CI runs
+.PHONY: test
+test:
+	$(PYTHON) scripts/run_tests.py
 
 include tools/tools.mk
 include scripts/checks.mk

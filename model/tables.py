@@ -50,6 +50,7 @@ def write_rom(path, module, index_bits, values):
 
 def main():
     rtl = Path(sys.argv[1]) if len(sys.argv) > 1 else Path(__file__).resolve().parent.parent / "rtl"
+    rtl.mkdir(parents=True, exist_ok=True)
     write_rom(rtl / "topo_cosh_rom.sv", "topo_cosh_rom", 9, cosh_table())
     write_rom(rtl / "topo_cos_rom.sv", "topo_cos_rom", 8, cos_table())
     print(f"tables: wrote {COSH_ENTRIES} cosh and {COS_ENTRIES} cos entries to {rtl}")
