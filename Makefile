@@ -51,7 +51,7 @@ place-top:
 
 # Top back end
 TOP_SIGNOFF_THREADS ?= 6
-TOP_STAGES := cts-top groute-top route-top final-top gds-top bumps-top
+TOP_STAGES := cts-top groute-top route-top final-top gds-top bumps-top flat-top
 
 .PHONY: $(TOP_STAGES) final-picture-top signoff-partial-top signoff-top
 
@@ -95,3 +95,4 @@ test:
 
 include tools/tools.mk
 include scripts/checks.mk
+include flow/backend_targets.mk

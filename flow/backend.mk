@@ -11,9 +11,11 @@ export CTS_ROOT_BUFFER ?= BUFx16f_ASAP7_75t_L
 export CTS_MAX_SKEW ?= 25
 export CTS_MAX_SINK_SLEW ?= 60
 
-# Timing repair after the tree and at global route, in ps
+# Repair after the tree and at global route, margins in ps and in percent of the limits
 export SETUP_MARGIN ?= 10
-export HOLD_MARGIN ?= 5
+export HOLD_MARGIN ?= 10
+export SLEW_MARGIN ?= 10
+export CAP_MARGIN ?= 10
 
 # Routing
 export CLOCK_ROUTING_LAYERS ?= M4-M6
@@ -22,7 +24,7 @@ export FILL_CELLS ?= DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*
 export PHYSICAL_CELLS ?= DECAP* FILLER* TAPCELL*
 
 BACKEND_INPUTS := $(COMMON) $(CONSTRAINTS) flow/$(LEVEL)/corners.tcl flow/backend.mk tools/backend.mk
-CTS_VARIABLES := PORT_BUFFER CTS_TREE_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW SETUP_MARGIN HOLD_MARGIN
+CTS_VARIABLES := PORT_BUFFER CTS_TREE_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 
 .PHONY: cts groute route final gds views final-picture
 
@@ -38,7 +40,7 @@ cts: repair
 groute: cts
 	$(STAGE) $(BUILD_DIR)/stamps/groute --log $(BUILD_DIR)/logs/7_groute.log \
 	  --inputs $(BUILD_DIR)/6_cts.def $(BACKEND_INPUTS) flow/$(LEVEL)/groute.tcl \
-	  --variables CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN \
+	  --variables CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN \
 	  --outputs $(BUILD_DIR)/7_groute.def -- \
 	  $(PNR_RUN) flow/$(LEVEL)/groute.tcl
 

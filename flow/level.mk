@@ -91,3 +91,4 @@ picture:
 	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_splash -exit flow/common/picture.tcl
 
 include flow/backend.mk
+-include flow/backend_top.mk

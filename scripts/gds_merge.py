@@ -49,8 +49,7 @@ def main():
     used = set()
     for instance in top.each_inst():
         used.add(instance.cell_index)
-    empty = sorted(layout.cell(index).name for index in used
-                   if layout.cell(index).is_empty() and not layout.cell(index).name.startswith("VIA"))
+    empty = sorted(layout.cell(index).name for index in used if layout.cell(index).is_empty())
     if empty:
         sys.exit(f"gds: {len(empty)} cells have no layout, such as {', '.join(empty[:5])}")
     print(f"gds: {len(used)} cells, {top.child_instances()} instances in {args.top}", flush=True)

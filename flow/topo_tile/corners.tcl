@@ -54,3 +54,10 @@ proc report_corners {name} {
   puts [format "timing of %s: setup wns %.1f ps tns %.1f ps, hold wns %.1f ps tns %.1f ps" $name \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min] [sta::total_negative_slack -min]]
 }
+
+# Repair slew and load with scan_en switching, because both modes hold it constant, which hides the slews of its tree
+proc repair_electrical {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  set_case_analysis 0 [get_ports scan_en]
+}

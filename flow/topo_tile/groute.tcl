@@ -16,7 +16,7 @@ estimate_parasitics -global_routing
 report_corners 7_groute_first
 
 # Repair on routed estimates, then route what the repairs touched
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 global_route -start_incremental
