@@ -1,6 +1,7 @@
 # Photinia-TOPO build
 
 export FLOW_THREADS ?= 6
+export FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
