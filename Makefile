@@ -97,3 +97,10 @@ test:
 include tools/tools.mk
 include scripts/checks.mk
 include flow/backend_targets.mk
+
+# Every level from a clean checkout to GDS, the sign-off runs and the own checks.
+# Each part runs even when an earlier one fails, and the target fails if any did.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory -k signoff-tile signoff-top flat-top \
+	  own-checks SCAN_TILE_NETLIST=build/tile/final.v SCAN_TOP_NETLIST=build/top/final.v

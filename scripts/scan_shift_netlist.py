@@ -10,7 +10,7 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-F
 CELL_SUFFIX = re.compile(r"^(\w+?)_ASAP7_75t_(R|L|SL)$")
 
 # Cells from A to Y that a chain may pass, and whether they invert
-PASS_CELLS = (("BUF", False), ("HB", False), ("INV", True))
+PASS_CELLS = (("BUF", False), ("HB", False), ("INV", True), ("CKINV", True))
 
 # Sequential families that get the models below instead of the kit's
 SEQUENTIAL = ("SDFH", "SDFL", "DFFHQN", "DFFHQ", "DFFLQN", "DFFLQ", "DFFASRHQN", "DHL", "DLL", "ICG")
