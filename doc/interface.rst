@@ -478,11 +478,12 @@ At the top, each reset is asserted asynchronously into a two-stage
 synchronizer and released through it, then passes a registered reset tree
 of two stages to the tiles and to the top's own units, which all leave
 reset on the same edge. Counting the first edge that samples ``rst_n`` high
-as cycle 0, events in cycles 0 to 3 are ignored, and the first event that
-can be accepted is in cycle 4. An event accepted then reaches tiles that are
+as cycle 0, events in cycles 0 to 3 are ignored without being counted as
+dropped, and the first event that can be accepted is in cycle 4. An event accepted then reaches tiles that are
 out of reset. The ring master accepts no host command while its reset is
 asserted and in the first cycle after it ends; the first command may start in
-the second cycle after ``ring_rst_n`` rises.
+the second cycle after ``ring_rst_n`` rises. A command whose first byte comes
+in the first cycle is taken as cut short, and gets no response.
 
 A main reset alone:
 

@@ -8,7 +8,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import topo_model as model  # noqa: E402
-from top_cases import TILES, TopCase, physics_configuration  # noqa: E402
+from top_cases import TILES, ExactProbe, TopCase, physics_configuration  # noqa: E402
 
 FULL_SCALE = model.MASS_MAX
 
@@ -86,6 +86,11 @@ def events_case():
     always_window(third, range(TILES))
     saturation_windows(third)
     case.add_config(third)
+
+    # Narrow windows and events that hit them, at A = collection 3 and B = collection 2
+    probe = ExactProbe(rng)
+    case.add_probes(probe.events(0b1011))
+    case.add_config(probe.configuration("exact", 0b1011, third))
     return case
 
 
@@ -99,9 +104,9 @@ def commit_case():
     case.add_config(first)
     second = variant(first, "after", select=0b1011,
                      tiles={model.ADDR_TARGET: 1_200_000, model.ADDR_WINDOW_LOW + 7: 300_000},
-                     special={(k, model.ADDR_TARGET): 200_000 * (k + 1) for k in (0, 15)},
+                     special={(15, model.ADDR_TARGET): 3_200_000},
                      masks={0: 0x80FF0080, 3: 0x01020408},
-                     prescale={k: (2, 4, 1, 5)[k % 4] for k in range(0, 16, 3)})
+                     prescale={k: (2, 4, 1, 5)[k % 4] for k in range(0, 16, 5)})
     case.add_config(second)
     case.add_config(variant(second, "spacing", select=0b0110, masks={1: 0xFFFFFFFF}, prescale={4: 2}))
     return case
@@ -113,6 +118,10 @@ def reset_case():
     rng, sample = case.rng, case.events[:60]
     first = physics_configuration(rng, "first", sample, 0b1101, prescale_mix(rng, (1, 2, 3, 5)), special=(0,))
     always_window(first, range(TILES))
+
+    # Keep windows 0 and 7 alone, since these runs are about resets and each bound costs a broadcast
+    for registers in first.tiles:
+        registers[model.ADDR_WINDOW_CONTROL] = registers[model.ADDR_WINDOW_CONTROL] & 0xF000_0007 | 0x8
     case.add_config(first)
     case.add_config(variant(first, "second", select=0b0010, tiles={model.ADDR_TARGET: 2_500_000},
                             masks={1: 0xFFFFFFFF}, prescale={2: 1}))

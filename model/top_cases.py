@@ -1,7 +1,9 @@
 """Top-level case building on the reference model"""
 
+import copy
 import random
 import sys
+from itertools import combinations
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -174,11 +176,20 @@ class TopCase:
         self.gaps = []
         self.configs = [reset_configuration()]
         self.lines = None
+        self.probe_first = 0
+        self.probe_count = 0
 
     def add_events(self, count, gaps=(model.EVENT_SPACING,)):
         for n in range(count):
             self.events.append(random_event(self.rng))
             self.gaps.append(gaps[n % len(gaps)])
+
+    def add_probes(self, words):
+        """Directed events after the random ones, played as a block."""
+        self.probe_first = len(self.events)
+        self.probe_count = len(words)
+        self.events += words
+        self.gaps += [model.EVENT_SPACING] * len(words)
 
     def add_config(self, config):
         self.configs.append(config)
@@ -221,7 +232,8 @@ class TopCase:
         words = [f"{word:08x}" for config in self.configs for word in config.image()]
         Path(f"{prefix}_config.hex").write_text("\n".join([HEADER] + words) + "\n")
 
-        plan = [f"{len(self.events):08x}", f"{len(self.configs):08x}"]
+        plan = [f"{len(self.events):08x}", f"{len(self.configs):08x}", f"{self.probe_first:08x}",
+                f"{self.probe_count:08x}"]
         Path(f"{prefix}_plan.hex").write_text("\n".join([HEADER] + plan) + "\n")
         return len(events), len(expect)
 
@@ -234,3 +246,198 @@ class TopCase:
             hits = sum((lines[n * count + config_index][0] >> k) & 1 for n in range(len(self.events)))
             rates.append(hits / max(1, len(self.events)))
         return rates
+
+
+# Narrow-window probes
+
+def two_square_sums(eta_limit=511, phi_limit=128):
+    """Every ΔR² that a cross pair can take, with its (Δη, Δφ) pairs."""
+    sums = {}
+    for deta in range(eta_limit + 1):
+        for dphi in range(phi_limit + 1):
+            sums.setdefault(deta * deta + dphi * dphi, []).append((deta, dphi))
+    return sums
+
+
+def nearest_pattern(values, pattern):
+    """The value closest in bits, then in size, to a bit pattern."""
+    return min(values, key=lambda v: (bin(v ^ pattern).count("1"), abs(v - pattern)))
+
+
+def solve_et(function, target, width=0):
+    """Smallest ET in 1..4095 at which a non-decreasing function of it lies in [target, target + width], else None."""
+    low, high = 1, (1 << model.ET_BITS) - 1
+    if function(low) > target + width or function(high) < target:
+        return None
+    while low < high:
+        middle = (low + high) // 2
+        if function(middle) < target:
+            low = middle + 1
+        else:
+            high = middle
+    return low if target <= function(low) <= target + width else None
+
+
+def term(objects, p, q):
+    a, b = objects[p], objects[q]
+    return model.pair_mass(a["et"], b["et"], model.delta_eta(a["eta"], b["eta"]), model.delta_phi(a["phi"], b["phi"]))
+
+
+def group_sum(objects, members):
+    return model.saturate(sum(term(objects, p, q) for p, q in combinations(members, 2)))
+
+
+def cross_dr2(objects, i, b):
+    a, c = objects[i], objects[b]
+    return model.delta_eta(a["eta"], c["eta"]) ** 2 + model.delta_phi(a["phi"], c["phi"]) ** 2
+
+
+class ExactProbe:
+    """Windows that accept one ΔR² or a narrow band of masses, and events that hit them.
+
+    Every tile gets the same windows, so that a fault in any tile changes a
+    condition bit in the readout of the probe events."""
+
+    def __init__(self, rng, overlap=65, width=511):
+        self.rng = rng
+        self.overlap = overlap
+        self.width = width
+        self.squares = two_square_sums()
+        reachable = [v for v in self.squares if v > 40_000]
+        self.dr2 = (nearest_pattern(reachable, 0x42AAA), nearest_pattern(reachable, 0x15555))
+        self.quad = (0xAAAAAA, 0x555555)
+        self.triple = (0x3C3C3C, 0x23C3C3)
+        self.transverse = (0x25A5A5, 0x1A5A5A)
+
+    def windows(self):
+        values = [(model.SOURCE_CROSS_DR2, v) for v in self.dr2] + [(model.SOURCE_QUAD_MASS, v) for v in self.quad] \
+            + [(model.SOURCE_TRIPLE_MASS, v) for v in self.triple] \
+            + [(model.SOURCE_TRANSVERSE_MASS, v) for v in self.transverse]
+        return values
+
+    def configuration(self, name, select, base=None):
+        """The probe windows, keeping the quality minima and targets of base when given."""
+        config = copy.deepcopy(base) if base is not None else Configuration(name)
+        config.name = name
+        control = 0
+        for k, (source, value) in enumerate(self.windows()):
+            control |= (source | 8) << (4 * k)
+            config.set_all_tiles(model.ADDR_WINDOW_LOW + k, value)
+            config.set_all_tiles(model.ADDR_WINDOW_HIGH + k, value + (0 if source == model.SOURCE_CROSS_DR2 else self.width))
+        config.set_all_tiles(model.ADDR_WINDOW_CONTROL, control)
+        config.set_all_tiles(model.ADDR_OVERLAP, self.overlap)
+        if base is None:
+            config.set_all_tiles(model.ADDR_QUALITY, 0b1110)
+            config.set_all_tiles(model.ADDR_TARGET, 0x6B5AD6)
+        config.top[model.ADDR_COLLECTION_SELECT] = select
+        for r in range(4):
+            config.top[model.ADDR_TRIGGER_MASK + r] = 0
+        return config
+
+    def random_position(self, obj, spread=60):
+        obj["eta"] = self.rng.randint(-spread, spread)
+        obj["phi"] = self.rng.randrange(256)
+
+    def cross_pairs_clear(self, objects, keep=None):
+        """No cross pair is vetoed or takes a probed ΔR², apart from the probed pair."""
+        for i, b in model.CROSS_PAIRS:
+            value = cross_dr2(objects, i, b)
+            if (i, b) == keep:
+                continue
+            if value < self.overlap or value in self.dr2:
+                return False
+        return True
+
+    def dr2_event(self, slot, value):
+        """Cross pair slot at a probed ΔR², every other pair clear of the windows."""
+        rng = self.rng
+        i, b = model.CROSS_PAIRS[slot]
+        while True:
+            objects = [model.make_object(rng.randint(1, 4095), 0, 0, 3) for _ in range(6)]
+            for obj in objects:
+                self.random_position(obj, 250)
+            deta, dphi = rng.choice(self.squares[value])
+            objects[i]["eta"] = rng.randint(-256, 255 - deta)
+            objects[b]["eta"] = objects[i]["eta"] + deta
+            if rng.random() < 0.5:
+                objects[i]["eta"], objects[b]["eta"] = objects[b]["eta"], objects[i]["eta"]
+            objects[b]["phi"] = (objects[i]["phi"] + rng.choice((dphi, -dphi))) % 256
+            if self.cross_pairs_clear(objects, keep=(i, b)):
+                return objects, {"et": rng.randint(1, 4095), "phi": rng.randrange(256)}
+
+    def solve_group(self, objects, members, coarse, fine, value, tries=4096):
+        """ETs of two members that bring a group's sum into the band at value, else False."""
+        rng = self.rng
+        for et in rng.sample(range(100, 4096), min(tries, 3996)):
+            objects[coarse]["et"] = et
+
+            def group(fine_et):
+                objects[fine]["et"] = fine_et
+                return group_sum(objects, members)
+            found = solve_et(group, value, self.width)
+            if found is not None:
+                objects[fine]["et"] = found
+                return True
+        return False
+
+    def sum_event(self, quads, triple, transverse, boundary=None):
+        """Two quads, a triple and an object-MET pair in the probed bands.
+
+        With boundary set, a cross pair within the first quad sits at that
+        ΔR² and keeps or loses its B object by the overlap threshold."""
+        rng = self.rng
+        while True:
+            order = rng.sample(range(6), 6)
+            objects = [model.make_object(rng.randint(100, 4095), 0, 0, 3) for _ in range(6)]
+            for obj in objects:
+                self.random_position(obj)
+            keep = None
+            if boundary is not None:
+                first = order[:4]
+                keep = rng.choice([(i, b) for i, b in model.CROSS_PAIRS if i in first and b in first])
+                deta, dphi = rng.choice(self.squares[boundary])
+                objects[keep[1]]["eta"] = objects[keep[0]]["eta"] + rng.choice((deta, -deta))
+                objects[keep[1]]["phi"] = (objects[keep[0]]["phi"] + dphi) % 256
+            if not self.cross_pairs_clear(objects, keep=keep):
+                continue
+
+            # Triple of the first two objects and the fifth, then the quads around it; the last quad has one free ET
+            if not self.solve_group(objects, order[:2] + [order[4]], order[1], order[4], triple):
+                continue
+            if not self.solve_group(objects, order[:4], order[2], order[3], quads[0]):
+                continue
+            if not self.solve_group(objects, order[:2] + order[4:], order[5], order[5], quads[1]):
+                continue
+
+            # Object-MET pair by the MET's ET
+            owner = objects[rng.choice(order)]
+            met = {"et": 0, "phi": 0}
+            for _ in range(256):
+                met["phi"] = rng.randrange(256)
+
+                def transverse_mass(et):
+                    return model.pair_mass(owner["et"], et, 0, model.delta_phi(owner["phi"], met["phi"]))
+                et = solve_et(transverse_mass, transverse, self.width)
+                if et is not None:
+                    met["et"] = et
+                    return objects, met
+
+    def events(self, select, sums=12):
+        """Top bus words: each ΔR² at every cross slot, then the sum probes, each twice for both matrix banks."""
+        a, b = select & 3, (select >> 2) & 3
+        tile_events = []
+        for slot in range(len(model.CROSS_PAIRS)):
+            for value in self.dr2:
+                tile_events.append(self.dr2_event(slot, value))
+        for n in range(sums):
+            boundary = (self.overlap, self.overlap - 1, None)[n % 3]
+            tile_events.append(self.sum_event(self.quad[::1 - 2 * (n % 2)], self.triple[n % 2],
+                                              self.transverse[(n // 2) % 2], boundary))
+        words = []
+        for objects, met in tile_events:
+            collections = [[random_object(self.rng) for _ in range(3)] for _ in range(4)]
+            collections[a] = objects[:3]
+            collections[b] = objects[3:]
+            word = model.encode_top_event(collections, met)
+            words += [word, word]
+        return words

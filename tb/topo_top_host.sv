@@ -35,6 +35,8 @@ module topo_top_host (
   longint reset_release_cycle = -1;
   longint bytes_sent = 0;
   longint last_start = 0;
+  // Let the next command start in the first cycle after ring_rst_n rises, where the master must ignore it
+  bit early_start = 0;
 
   initial begin
     ring_rst_n = 1'b0;
@@ -93,11 +95,13 @@ module topo_top_host (
     end
 
     // Hold commands back during the reset and in the first cycle after it
-    if (ring_rst_n && ring_cycle - reset_release_cycle >= longint'(HOLD_AFTER_RESET) && send_bytes.size() != 0 && !send_cut[0]) begin
+    if (ring_rst_n && ring_cycle - reset_release_cycle >= longint'(early_start ? 0 : HOLD_AFTER_RESET) &&
+        send_bytes.size() != 0 && !send_cut[0]) begin
       ring_cmd_valid = 1'b1;
       ring_cmd_data = send_bytes.pop_front();
       void'(send_cut.pop_front());
       bytes_sent++;
+      early_start = 0;
       if (debug)
         $display("host: byte %02x for ring cycle %0d (reset released for cycle %0d)", ring_cmd_data, ring_cycle + 1, reset_release_cycle + 1);
     end else begin

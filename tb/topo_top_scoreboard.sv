@@ -47,9 +47,11 @@ module topo_top_scoreboard (
   logic [407:0] events [MAX_EVENTS];
   logic [527:0] expected [MAX_EVENTS * MAX_CONFIGS];
   logic [31:0] configs [MAX_CONFIGS * CONFIG_WORDS];
-  logic [31:0] plan [2];
+  logic [31:0] plan [4];
   int event_count = 1;
   int config_count = 1;
+  int probe_first = 0;
+  int probe_count = 0;
 
   int errors = 0;
   longint cycle = 0;
@@ -64,6 +66,8 @@ module topo_top_scoreboard (
   // Events resume in this cycle after rst_n rises; the resets runs set it to the first
   int resume_delay = 6;
   bit present_in_reset = 0;
+  // Offer an event in every cycle from 0 to 4 after the next main reset; the top must ignore those before cycle 4
+  bit burst_after_reset = 0;
   int presented = 0;
   bit debug = 0;
   initial debug = $test$plusargs("debug");
@@ -138,6 +142,8 @@ module topo_top_scoreboard (
     $readmemh({prefix, "_config.hex"}, configs);
     event_count = int'(plan[0]);
     config_count = int'(plan[1]);
+    probe_first = int'(plan[2]);
+    probe_count = int'(plan[3]);
     if (event_count < 1 || event_count > MAX_EVENTS || config_count < 1 || config_count > MAX_CONFIGS) begin
       fail($sformatf("case %s holds %0d events and %0d configurations", name, event_count, config_count));
       $display("BENCH FAIL");
@@ -377,6 +383,19 @@ module topo_top_scoreboard (
       obj_data = events[next_event % event_count][391:0];
       last_presented = edge_next;
       presented++;
+      next_event++;
+    end else if (streaming && rst_n && burst_after_reset && edge_next < release_edge + 5) begin
+      obj_valid = 1'b1;
+      obj_data = events[next_event % event_count][391:0];
+      last_presented = edge_next;
+      presented++;
+      if (edge_next == release_edge + 4) begin
+        flights.push_back({32'(next_event), 64'(edge_next), commit_open && edge_next <= commit_close});
+        last_accepted = edge_next;
+        first_since_reset = 0;
+        accepted++;
+        burst_after_reset = 0;
+      end
       next_event++;
     end else if (streaming && rst_n && edge_next >= release_edge + resume_delay - 1 && edge_next - last_presented >= gap) begin
       obj_valid = 1'b1;

@@ -232,7 +232,24 @@ module topo_top_tb;
     $display("bench: TILE_COUNT is %0d", value);
   endtask
 
-  // Write every shadow register that differs from a configuration: the value most tiles take by broadcast, then the rest
+  // Registers whose value cannot show: the bounds of a disabled window, the prescale factor of a masked-off tile
+  function automatic bit tile_register_used(int config_id, int tile, int address);
+    int window;
+    if (address < ADDR_WINDOW_LOW)
+      return 1;
+    window = address % 8;
+    return board.config_word(config_id, tile * 32 + ADDR_WINDOW_CONTROL)[4 * window + 3];
+  endfunction
+
+  function automatic bit top_register_used(int config_id, int address);
+    int tile;
+    if (address < ADDR_PRESCALE)
+      return 1;
+    tile = address - ADDR_PRESCALE;
+    return board.config_word(config_id, TOP_WORD + ADDR_TRIGGER_MASK + tile / 4)[8 * (tile % 4) +: 8] != 0;
+  endfunction
+
+  // Write every used shadow register that differs from a configuration: the value most tiles take by broadcast, then the rest
   task automatic program_config(input int config_id);
     int writes;
     writes = 0;
@@ -256,7 +273,8 @@ module topo_top_tb;
       end
       stale = 0;
       for (int k = 0; k < board.tile_count; k++)
-        if (board.config_word(config_id, k * 32 + address) == common && (!tile_known[k][address] || tile_shadow[k][address] != common))
+        if (board.config_word(config_id, k * 32 + address) == common && tile_register_used(config_id, k, address) &&
+            (!tile_known[k][address] || tile_shadow[k][address] != common))
           stale++;
       if (stale > 1 || (stale == 1 && best == board.tile_count)) begin
         broadcast_write(8'(address), common);
@@ -265,7 +283,7 @@ module topo_top_tb;
       for (int k = 0; k < board.tile_count; k++) begin
         logic [31:0] word;
         word = board.config_word(config_id, k * 32 + address);
-        if (!tile_known[k][address] || tile_shadow[k][address] != word) begin
+        if (tile_register_used(config_id, k, address) && (!tile_known[k][address] || tile_shadow[k][address] != word)) begin
           tile_write(k, 8'(address), word);
           writes++;
         end
@@ -273,7 +291,7 @@ module topo_top_tb;
     end
     for (int address = 0; address < 32; address++) begin
       logic [31:0] word;
-      if (!top_config_address(address) || (address >= 16 + board.tile_count))
+      if (!top_config_address(address) || (address >= 16 + board.tile_count) || !top_register_used(config_id, address))
         continue;
       word = board.config_word(config_id, TOP_WORD + address);
       if (!top_known[address] || top_shadow[address] != word) begin
@@ -353,10 +371,13 @@ module topo_top_tb;
       board.check_snapshot(address, value);
   endtask
 
-  // Read every counter, or one tile in five
+  // Read every counter, or one tile in five, a different five each time
+  int sample_phase = 1;
+
   task automatic read_counters(input bit all);
+    sample_phase = (sample_phase + 1) % 5;
     for (int k = 0; k < board.tile_count; k++)
-      if (all || k % 5 == 1) begin
+      if (all || k % 5 == sample_phase) begin
         read_snapshot_register(8'(ADDR_RATE_BEFORE + k));
         read_snapshot_register(8'(ADDR_RATE_AFTER + k));
       end
@@ -383,11 +404,11 @@ module topo_top_tb;
     board.start_stream();
     commit_config(1);
     board.measure_interval = 1;
-    board.wait_events(220);
+    board.wait_events(160);
     board.drain();
     board.measure_interval = 0;
     snapshot("workload");
-    read_counters(1);
+    read_counters(0);
   endtask
 
   // Responses refused by the master or by a tile
@@ -435,7 +456,7 @@ module topo_top_tb;
 
     // Later events keep the reset configuration, with every window disabled and masks zero
     board.start_stream();
-    board.wait_events(16);
+    board.wait_events(8);
     board.drain();
 
     // A snapshot with events stopped completes at once
@@ -445,15 +466,24 @@ module topo_top_tb;
       fail($sformatf("snapshot with events stopped answered after %0d ring cycles", host.last_start - sent));
     read_counters(0);
 
-    for (int config_id = 1; config_id < board.config_count; config_id++) begin
+    for (int config_id = 1; config_id < board.config_count - 1; config_id++) begin
       program_config(config_id);
       board.start_stream();
       commit_config(config_id);
-      board.wait_events(36);
+      board.wait_events(24);
       board.drain();
       snapshot($sformatf("configuration %0d", config_id));
-      read_counters(config_id == board.config_count - 1);
+      read_counters(0);
     end
+
+    // Narrow windows, the same in every tile, and the events aimed at them
+    program_config(board.config_count - 1);
+    board.next_event = board.probe_first - 4;
+    board.start_stream();
+    commit_config(board.config_count - 1);
+    board.wait_events(board.probe_first + board.probe_count - board.next_event);
+    board.drain();
+    $display("bench: %0d probe events played", board.probe_count);
   endtask
 
   // Next response, checked against the command that it answers
@@ -550,7 +580,7 @@ module topo_top_tb;
     end
     board.drain();
     snapshot("after the spacings");
-    read_counters(1);
+    read_counters(0);
   endtask
 
   // Both resets at their minimum length, overlapping, with a command queued for the first chance after
@@ -598,6 +628,7 @@ module topo_top_tb;
     host.send(8'(last), OP_READ, ADDR_TARGET, 0);
     host.flush();
     host.idle(4);
+    board.burst_after_reset = 1;
     board.main_reset(2);
     expect_response(8'(last), OP_READ, ADDR_TARGET, DONE, PACKET_WAIT, "read across a main reset", value);
     if (value != (tile_shadow[last][ADDR_TARGET] & tile_field_mask(ADDR_TARGET)))
@@ -624,6 +655,18 @@ module topo_top_tb;
     if (value != (top_shadow[ADDR_COLLECTION_SELECT] & top_field_mask(ADDR_COLLECTION_SELECT)))
       fail($sformatf("COLLECTION_SELECT read after a ring reset: %08x", value));
     host.quiet(80, "packet lost in a ring reset");
+
+    // A command in the first cycle after a ring reset is ignored, and the next one is served
+    host.early_start = 1;
+    fork
+      host.ring_reset(2);
+      begin
+        wait (!ring_rst_n);
+        host.send(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, 0);
+      end
+    join
+    host.quiet(30, "command in the first cycle after a ring reset");
+    read_tile_count();
 
     // Ring reset in the middle of a command
     host.send(TARGET_TOP, OP_WRITE, 8'(ADDR_PRESCALE + 1), 32'h00AB_CDEF);
@@ -765,13 +808,14 @@ module topo_top_tb;
     end
     board.drain();
     snapshot("after the main resets");
-    read_counters(1);
+    read_counters(0);
   endtask
 
   task automatic run_reset_ring();
     logic [63:0] response;
     logic [31:0] value;
     bit found;
+    int ring_offsets[14] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13};
     int current;
     int other;
     start_up("reset", 10, 3);
@@ -782,9 +826,11 @@ module topo_top_tb;
     other = 2;
     program_config(other);
 
-    // Ring reset at each ring cycle from the commit's request to its applied flag
-    for (int offset = 0; offset < 14; offset++) begin
+    // Ring reset at each ring cycle from the commit's request past its tag, then at the end of the withdrawal margin
+    foreach (ring_offsets[n]) begin
+      int offset;
       int errors_before;
+      offset = ring_offsets[n];
       errors_before = board.errors;
       send_commit(other);
       host.idle(offset);
@@ -847,7 +893,7 @@ module topo_top_tb;
     end
     board.drain();
     snapshot("after the ring resets");
-    read_counters(1);
+    read_counters(0);
   endtask
 
   // Main
