@@ -124,8 +124,10 @@ has 16 chains, each within one clock domain and balanced in length.
 Chains 0 to 13 are on ``clk`` and chains 14 and 15 on ``ring_clk``, in
 proportion to the registers of each domain, and the top keeps the same
 split. At the
-top, chain *j* runs through chain *j* of every tile in ring order, with the
-top's own registers at its ends. Scan shift runs at 100 MHz on both clocks,
+top, chain *j* runs from ``scan_in[j]`` straight into chain *j* of tile 0,
+through every tile in ring order, and then through the top's own registers
+to ``scan_out[j]``. The top's registers all follow the last tile, so that
+every tile's scan input comes from a port or another tile, as in the RTL. Scan shift runs at 100 MHz on both clocks,
 and the scan ports have 5 ns budgets in the ``shift`` mode.
 
 Power

@@ -22,6 +22,214 @@ lef = "build/tile/topo_tile.lef"
 gds = "build/tile/final.gds"
 lib = { slow = "build/tile/topo_tile_ss.lib", typical = "build/tile/topo_tile_tt.lib", fast = "build/tile/topo_tile_ff.lib" }
 
+# Bumps of each rail 50 um apart as 16 um pads, staggered between the rails, each with three feed points on
+# every M9 strap of its net under the pad; scripts/top_bumps.py writes them from the floorplan
+[power]
+sources.VDD = [
+  ["M9", 6.760, 4.151], ["M9", 6.760, 10.151], ["M9", 6.760, 16.151],
+  ["M9", 19.260, 4.151], ["M9", 19.260, 10.151], ["M9", 19.260, 16.151],
+  ["M9", 6.760, 54.151], ["M9", 6.760, 60.151], ["M9", 6.760, 66.151],
+  ["M9", 19.260, 54.151], ["M9", 19.260, 60.151], ["M9", 19.260, 66.151],
+  ["M9", 6.760, 104.151], ["M9", 6.760, 110.151], ["M9", 6.760, 116.151],
+  ["M9", 19.260, 104.151], ["M9", 19.260, 110.151], ["M9", 19.260, 116.151],
+  ["M9", 6.760, 154.151], ["M9", 6.760, 160.151], ["M9", 6.760, 166.151],
+  ["M9", 19.260, 154.151], ["M9", 19.260, 160.151], ["M9", 19.260, 166.151],
+  ["M9", 6.760, 204.151], ["M9", 6.760, 210.151], ["M9", 6.760, 216.151],
+  ["M9", 19.260, 204.151], ["M9", 19.260, 210.151], ["M9", 19.260, 216.151],
+  ["M9", 6.760, 254.151], ["M9", 6.760, 260.151], ["M9", 6.760, 266.151],
+  ["M9", 19.260, 254.151], ["M9", 19.260, 260.151], ["M9", 19.260, 266.151],
+  ["M9", 6.760, 304.151], ["M9", 6.760, 310.151], ["M9", 6.760, 316.151],
+  ["M9", 19.260, 304.151], ["M9", 19.260, 310.151], ["M9", 19.260, 316.151],
+  ["M9", 6.760, 354.151], ["M9", 6.760, 360.151], ["M9", 6.760, 366.151],
+  ["M9", 19.260, 354.151], ["M9", 19.260, 360.151], ["M9", 19.260, 366.151],
+  ["M9", 6.760, 404.151], ["M9", 6.760, 410.151], ["M9", 6.760, 416.151],
+  ["M9", 19.260, 404.151], ["M9", 19.260, 410.151], ["M9", 19.260, 416.151],
+  ["M9", 6.760, 454.151], ["M9", 6.760, 460.151], ["M9", 6.760, 466.151],
+  ["M9", 19.260, 454.151], ["M9", 19.260, 460.151], ["M9", 19.260, 466.151],
+  ["M9", 56.760, 4.151], ["M9", 56.760, 10.151], ["M9", 56.760, 16.151],
+  ["M9", 69.260, 4.151], ["M9", 69.260, 10.151], ["M9", 69.260, 16.151],
+  ["M9", 56.760, 54.151], ["M9", 56.760, 60.151], ["M9", 56.760, 66.151],
+  ["M9", 69.260, 54.151], ["M9", 69.260, 60.151], ["M9", 69.260, 66.151],
+  ["M9", 56.760, 104.151], ["M9", 56.760, 110.151], ["M9", 56.760, 116.151],
+  ["M9", 69.260, 104.151], ["M9", 69.260, 110.151], ["M9", 69.260, 116.151],
+  ["M9", 56.760, 154.151], ["M9", 56.760, 160.151], ["M9", 56.760, 166.151],
+  ["M9", 69.260, 154.151], ["M9", 69.260, 160.151], ["M9", 69.260, 166.151],
+  ["M9", 56.760, 204.151], ["M9", 56.760, 210.151], ["M9", 56.760, 216.151],
+  ["M9", 69.260, 204.151], ["M9", 69.260, 210.151], ["M9", 69.260, 216.151],
+  ["M9", 56.760, 254.151], ["M9", 56.760, 260.151], ["M9", 56.760, 266.151],
+  ["M9", 69.260, 254.151], ["M9", 69.260, 260.151], ["M9", 69.260, 266.151],
+  ["M9", 56.760, 304.151], ["M9", 56.760, 310.151], ["M9", 56.760, 316.151],
+  ["M9", 69.260, 304.151], ["M9", 69.260, 310.151], ["M9", 69.260, 316.151],
+  ["M9", 56.760, 354.151], ["M9", 56.760, 360.151], ["M9", 56.760, 366.151],
+  ["M9", 69.260, 354.151], ["M9", 69.260, 360.151], ["M9", 69.260, 366.151],
+  ["M9", 56.760, 404.151], ["M9", 56.760, 410.151], ["M9", 56.760, 416.151],
+  ["M9", 69.260, 404.151], ["M9", 69.260, 410.151], ["M9", 69.260, 416.151],
+  ["M9", 56.760, 454.151], ["M9", 56.760, 460.151], ["M9", 56.760, 466.151],
+  ["M9", 69.260, 454.151], ["M9", 69.260, 460.151], ["M9", 69.260, 466.151],
+  ["M9", 106.760, 4.151], ["M9", 106.760, 10.151], ["M9", 106.760, 16.151],
+  ["M9", 119.260, 4.151], ["M9", 119.260, 10.151], ["M9", 119.260, 16.151],
+  ["M9", 106.760, 54.151], ["M9", 106.760, 60.151], ["M9", 106.760, 66.151],
+  ["M9", 119.260, 54.151], ["M9", 119.260, 60.151], ["M9", 119.260, 66.151],
+  ["M9", 106.760, 104.151], ["M9", 106.760, 110.151], ["M9", 106.760, 116.151],
+  ["M9", 119.260, 104.151], ["M9", 119.260, 110.151], ["M9", 119.260, 116.151],
+  ["M9", 106.760, 154.151], ["M9", 106.760, 160.151], ["M9", 106.760, 166.151],
+  ["M9", 119.260, 154.151], ["M9", 119.260, 160.151], ["M9", 119.260, 166.151],
+  ["M9", 106.760, 204.151], ["M9", 106.760, 210.151], ["M9", 106.760, 216.151],
+  ["M9", 119.260, 204.151], ["M9", 119.260, 210.151], ["M9", 119.260, 216.151],
+  ["M9", 106.760, 254.151], ["M9", 106.760, 260.151], ["M9", 106.760, 266.151],
+  ["M9", 119.260, 254.151], ["M9", 119.260, 260.151], ["M9", 119.260, 266.151],
+  ["M9", 106.760, 304.151], ["M9", 106.760, 310.151], ["M9", 106.760, 316.151],
+  ["M9", 119.260, 304.151], ["M9", 119.260, 310.151], ["M9", 119.260, 316.151],
+  ["M9", 106.760, 354.151], ["M9", 106.760, 360.151], ["M9", 106.760, 366.151],
+  ["M9", 119.260, 354.151], ["M9", 119.260, 360.151], ["M9", 119.260, 366.151],
+  ["M9", 106.760, 404.151], ["M9", 106.760, 410.151], ["M9", 106.760, 416.151],
+  ["M9", 119.260, 404.151], ["M9", 119.260, 410.151], ["M9", 119.260, 416.151],
+  ["M9", 106.760, 454.151], ["M9", 106.760, 460.151], ["M9", 106.760, 466.151],
+  ["M9", 119.260, 454.151], ["M9", 119.260, 460.151], ["M9", 119.260, 466.151],
+  ["M9", 156.760, 4.151], ["M9", 156.760, 10.151], ["M9", 156.760, 16.151],
+  ["M9", 169.260, 4.151], ["M9", 169.260, 10.151], ["M9", 169.260, 16.151],
+  ["M9", 156.760, 54.151], ["M9", 156.760, 60.151], ["M9", 156.760, 66.151],
+  ["M9", 169.260, 54.151], ["M9", 169.260, 60.151], ["M9", 169.260, 66.151],
+  ["M9", 156.760, 104.151], ["M9", 156.760, 110.151], ["M9", 156.760, 116.151],
+  ["M9", 169.260, 104.151], ["M9", 169.260, 110.151], ["M9", 169.260, 116.151],
+  ["M9", 156.760, 154.151], ["M9", 156.760, 160.151], ["M9", 156.760, 166.151],
+  ["M9", 169.260, 154.151], ["M9", 169.260, 160.151], ["M9", 169.260, 166.151],
+  ["M9", 156.760, 204.151], ["M9", 156.760, 210.151], ["M9", 156.760, 216.151],
+  ["M9", 169.260, 204.151], ["M9", 169.260, 210.151], ["M9", 169.260, 216.151],
+  ["M9", 156.760, 254.151], ["M9", 156.760, 260.151], ["M9", 156.760, 266.151],
+  ["M9", 169.260, 254.151], ["M9", 169.260, 260.151], ["M9", 169.260, 266.151],
+  ["M9", 156.760, 304.151], ["M9", 156.760, 310.151], ["M9", 156.760, 316.151],
+  ["M9", 169.260, 304.151], ["M9", 169.260, 310.151], ["M9", 169.260, 316.151],
+  ["M9", 156.760, 354.151], ["M9", 156.760, 360.151], ["M9", 156.760, 366.151],
+  ["M9", 169.260, 354.151], ["M9", 169.260, 360.151], ["M9", 169.260, 366.151],
+  ["M9", 156.760, 404.151], ["M9", 156.760, 410.151], ["M9", 156.760, 416.151],
+  ["M9", 169.260, 404.151], ["M9", 169.260, 410.151], ["M9", 169.260, 416.151],
+  ["M9", 156.760, 454.151], ["M9", 156.760, 460.151], ["M9", 156.760, 466.151],
+  ["M9", 169.260, 454.151], ["M9", 169.260, 460.151], ["M9", 169.260, 466.151],
+  ["M9", 206.760, 4.151], ["M9", 206.760, 10.151], ["M9", 206.760, 16.151],
+  ["M9", 219.260, 4.151], ["M9", 219.260, 10.151], ["M9", 219.260, 16.151],
+  ["M9", 206.760, 54.151], ["M9", 206.760, 60.151], ["M9", 206.760, 66.151],
+  ["M9", 219.260, 54.151], ["M9", 219.260, 60.151], ["M9", 219.260, 66.151],
+  ["M9", 206.760, 104.151], ["M9", 206.760, 110.151], ["M9", 206.760, 116.151],
+  ["M9", 219.260, 104.151], ["M9", 219.260, 110.151], ["M9", 219.260, 116.151],
+  ["M9", 206.760, 154.151], ["M9", 206.760, 160.151], ["M9", 206.760, 166.151],
+  ["M9", 219.260, 154.151], ["M9", 219.260, 160.151], ["M9", 219.260, 166.151],
+  ["M9", 206.760, 204.151], ["M9", 206.760, 210.151], ["M9", 206.760, 216.151],
+  ["M9", 219.260, 204.151], ["M9", 219.260, 210.151], ["M9", 219.260, 216.151],
+  ["M9", 206.760, 254.151], ["M9", 206.760, 260.151], ["M9", 206.760, 266.151],
+  ["M9", 219.260, 254.151], ["M9", 219.260, 260.151], ["M9", 219.260, 266.151],
+  ["M9", 206.760, 304.151], ["M9", 206.760, 310.151], ["M9", 206.760, 316.151],
+  ["M9", 219.260, 304.151], ["M9", 219.260, 310.151], ["M9", 219.260, 316.151],
+  ["M9", 206.760, 354.151], ["M9", 206.760, 360.151], ["M9", 206.760, 366.151],
+  ["M9", 219.260, 354.151], ["M9", 219.260, 360.151], ["M9", 219.260, 366.151],
+  ["M9", 206.760, 404.151], ["M9", 206.760, 410.151], ["M9", 206.760, 416.151],
+  ["M9", 219.260, 404.151], ["M9", 219.260, 410.151], ["M9", 219.260, 416.151],
+  ["M9", 206.760, 454.151], ["M9", 206.760, 460.151], ["M9", 206.760, 466.151],
+  ["M9", 219.260, 454.151], ["M9", 219.260, 460.151], ["M9", 219.260, 466.151],
+]
+sources.VSS = [
+  ["M9", 29.160, 29.151], ["M9", 29.160, 35.151], ["M9", 29.160, 41.151],
+  ["M9", 41.660, 29.151], ["M9", 41.660, 35.151], ["M9", 41.660, 41.151],
+  ["M9", 29.160, 79.151], ["M9", 29.160, 85.151], ["M9", 29.160, 91.151],
+  ["M9", 41.660, 79.151], ["M9", 41.660, 85.151], ["M9", 41.660, 91.151],
+  ["M9", 29.160, 129.151], ["M9", 29.160, 135.151], ["M9", 29.160, 141.151],
+  ["M9", 41.660, 129.151], ["M9", 41.660, 135.151], ["M9", 41.660, 141.151],
+  ["M9", 29.160, 179.151], ["M9", 29.160, 185.151], ["M9", 29.160, 191.151],
+  ["M9", 41.660, 179.151], ["M9", 41.660, 185.151], ["M9", 41.660, 191.151],
+  ["M9", 29.160, 229.151], ["M9", 29.160, 235.151], ["M9", 29.160, 241.151],
+  ["M9", 41.660, 229.151], ["M9", 41.660, 235.151], ["M9", 41.660, 241.151],
+  ["M9", 29.160, 279.151], ["M9", 29.160, 285.151], ["M9", 29.160, 291.151],
+  ["M9", 41.660, 279.151], ["M9", 41.660, 285.151], ["M9", 41.660, 291.151],
+  ["M9", 29.160, 329.151], ["M9", 29.160, 335.151], ["M9", 29.160, 341.151],
+  ["M9", 41.660, 329.151], ["M9", 41.660, 335.151], ["M9", 41.660, 341.151],
+  ["M9", 29.160, 379.151], ["M9", 29.160, 385.151], ["M9", 29.160, 391.151],
+  ["M9", 41.660, 379.151], ["M9", 41.660, 385.151], ["M9", 41.660, 391.151],
+  ["M9", 29.160, 429.151], ["M9", 29.160, 435.151], ["M9", 29.160, 441.151],
+  ["M9", 41.660, 429.151], ["M9", 41.660, 435.151], ["M9", 41.660, 441.151],
+  ["M9", 29.160, 479.151], ["M9", 29.160, 485.151], ["M9", 29.160, 491.151],
+  ["M9", 41.660, 479.151], ["M9", 41.660, 485.151], ["M9", 41.660, 491.151],
+  ["M9", 79.160, 29.151], ["M9", 79.160, 35.151], ["M9", 79.160, 41.151],
+  ["M9", 91.660, 29.151], ["M9", 91.660, 35.151], ["M9", 91.660, 41.151],
+  ["M9", 79.160, 79.151], ["M9", 79.160, 85.151], ["M9", 79.160, 91.151],
+  ["M9", 91.660, 79.151], ["M9", 91.660, 85.151], ["M9", 91.660, 91.151],
+  ["M9", 79.160, 129.151], ["M9", 79.160, 135.151], ["M9", 79.160, 141.151],
+  ["M9", 91.660, 129.151], ["M9", 91.660, 135.151], ["M9", 91.660, 141.151],
+  ["M9", 79.160, 179.151], ["M9", 79.160, 185.151], ["M9", 79.160, 191.151],
+  ["M9", 91.660, 179.151], ["M9", 91.660, 185.151], ["M9", 91.660, 191.151],
+  ["M9", 79.160, 229.151], ["M9", 79.160, 235.151], ["M9", 79.160, 241.151],
+  ["M9", 91.660, 229.151], ["M9", 91.660, 235.151], ["M9", 91.660, 241.151],
+  ["M9", 79.160, 279.151], ["M9", 79.160, 285.151], ["M9", 79.160, 291.151],
+  ["M9", 91.660, 279.151], ["M9", 91.660, 285.151], ["M9", 91.660, 291.151],
+  ["M9", 79.160, 329.151], ["M9", 79.160, 335.151], ["M9", 79.160, 341.151],
+  ["M9", 91.660, 329.151], ["M9", 91.660, 335.151], ["M9", 91.660, 341.151],
+  ["M9", 79.160, 379.151], ["M9", 79.160, 385.151], ["M9", 79.160, 391.151],
+  ["M9", 91.660, 379.151], ["M9", 91.660, 385.151], ["M9", 91.660, 391.151],
+  ["M9", 79.160, 429.151], ["M9", 79.160, 435.151], ["M9", 79.160, 441.151],
+  ["M9", 91.660, 429.151], ["M9", 91.660, 435.151], ["M9", 91.660, 441.151],
+  ["M9", 79.160, 479.151], ["M9", 79.160, 485.151], ["M9", 79.160, 491.151],
+  ["M9", 91.660, 479.151], ["M9", 91.660, 485.151], ["M9", 91.660, 491.151],
+  ["M9", 129.160, 29.151], ["M9", 129.160, 35.151], ["M9", 129.160, 41.151],
+  ["M9", 141.660, 29.151], ["M9", 141.660, 35.151], ["M9", 141.660, 41.151],
+  ["M9", 129.160, 79.151], ["M9", 129.160, 85.151], ["M9", 129.160, 91.151],
+  ["M9", 141.660, 79.151], ["M9", 141.660, 85.151], ["M9", 141.660, 91.151],
+  ["M9", 129.160, 129.151], ["M9", 129.160, 135.151], ["M9", 129.160, 141.151],
+  ["M9", 141.660, 129.151], ["M9", 141.660, 135.151], ["M9", 141.660, 141.151],
+  ["M9", 129.160, 179.151], ["M9", 129.160, 185.151], ["M9", 129.160, 191.151],
+  ["M9", 141.660, 179.151], ["M9", 141.660, 185.151], ["M9", 141.660, 191.151],
+  ["M9", 129.160, 229.151], ["M9", 129.160, 235.151], ["M9", 129.160, 241.151],
+  ["M9", 141.660, 229.151], ["M9", 141.660, 235.151], ["M9", 141.660, 241.151],
+  ["M9", 129.160, 279.151], ["M9", 129.160, 285.151], ["M9", 129.160, 291.151],
+  ["M9", 141.660, 279.151], ["M9", 141.660, 285.151], ["M9", 141.660, 291.151],
+  ["M9", 129.160, 329.151], ["M9", 129.160, 335.151], ["M9", 129.160, 341.151],
+  ["M9", 141.660, 329.151], ["M9", 141.660, 335.151], ["M9", 141.660, 341.151],
+  ["M9", 129.160, 379.151], ["M9", 129.160, 385.151], ["M9", 129.160, 391.151],
+  ["M9", 141.660, 379.151], ["M9", 141.660, 385.151], ["M9", 141.660, 391.151],
+  ["M9", 129.160, 429.151], ["M9", 129.160, 435.151], ["M9", 129.160, 441.151],
+  ["M9", 141.660, 429.151], ["M9", 141.660, 435.151], ["M9", 141.660, 441.151],
+  ["M9", 129.160, 479.151], ["M9", 129.160, 485.151], ["M9", 129.160, 491.151],
+  ["M9", 141.660, 479.151], ["M9", 141.660, 485.151], ["M9", 141.660, 491.151],
+  ["M9", 179.160, 29.151], ["M9", 179.160, 35.151], ["M9", 179.160, 41.151],
+  ["M9", 191.660, 29.151], ["M9", 191.660, 35.151], ["M9", 191.660, 41.151],
+  ["M9", 179.160, 79.151], ["M9", 179.160, 85.151], ["M9", 179.160, 91.151],
+  ["M9", 191.660, 79.151], ["M9", 191.660, 85.151], ["M9", 191.660, 91.151],
+  ["M9", 179.160, 129.151], ["M9", 179.160, 135.151], ["M9", 179.160, 141.151],
+  ["M9", 191.660, 129.151], ["M9", 191.660, 135.151], ["M9", 191.660, 141.151],
+  ["M9", 179.160, 179.151], ["M9", 179.160, 185.151], ["M9", 179.160, 191.151],
+  ["M9", 191.660, 179.151], ["M9", 191.660, 185.151], ["M9", 191.660, 191.151],
+  ["M9", 179.160, 229.151], ["M9", 179.160, 235.151], ["M9", 179.160, 241.151],
+  ["M9", 191.660, 229.151], ["M9", 191.660, 235.151], ["M9", 191.660, 241.151],
+  ["M9", 179.160, 279.151], ["M9", 179.160, 285.151], ["M9", 179.160, 291.151],
+  ["M9", 191.660, 279.151], ["M9", 191.660, 285.151], ["M9", 191.660, 291.151],
+  ["M9", 179.160, 329.151], ["M9", 179.160, 335.151], ["M9", 179.160, 341.151],
+  ["M9", 191.660, 329.151], ["M9", 191.660, 335.151], ["M9", 191.660, 341.151],
+  ["M9", 179.160, 379.151], ["M9", 179.160, 385.151], ["M9", 179.160, 391.151],
+  ["M9", 191.660, 379.151], ["M9", 191.660, 385.151], ["M9", 191.660, 391.151],
+  ["M9", 179.160, 429.151], ["M9", 179.160, 435.151], ["M9", 179.160, 441.151],
+  ["M9", 191.660, 429.151], ["M9", 191.660, 435.151], ["M9", 191.660, 441.151],
+  ["M9", 179.160, 479.151], ["M9", 179.160, 485.151], ["M9", 179.160, 491.151],
+  ["M9", 191.660, 479.151], ["M9", 191.660, 485.151], ["M9", 191.660, 491.151],
+  ["M9", 229.160, 29.151], ["M9", 229.160, 35.151], ["M9", 229.160, 41.151],
+  ["M9", 241.660, 29.151], ["M9", 241.660, 35.151], ["M9", 241.660, 41.151],
+  ["M9", 229.160, 79.151], ["M9", 229.160, 85.151], ["M9", 229.160, 91.151],
+  ["M9", 241.660, 79.151], ["M9", 241.660, 85.151], ["M9", 241.660, 91.151],
+  ["M9", 229.160, 129.151], ["M9", 229.160, 135.151], ["M9", 229.160, 141.151],
+  ["M9", 241.660, 129.151], ["M9", 241.660, 135.151], ["M9", 241.660, 141.151],
+  ["M9", 229.160, 179.151], ["M9", 229.160, 185.151], ["M9", 229.160, 191.151],
+  ["M9", 241.660, 179.151], ["M9", 241.660, 185.151], ["M9", 241.660, 191.151],
+  ["M9", 229.160, 229.151], ["M9", 229.160, 235.151], ["M9", 229.160, 241.151],
+  ["M9", 241.660, 229.151], ["M9", 241.660, 235.151], ["M9", 241.660, 241.151],
+  ["M9", 229.160, 279.151], ["M9", 229.160, 285.151], ["M9", 229.160, 291.151],
+  ["M9", 241.660, 279.151], ["M9", 241.660, 285.151], ["M9", 241.660, 291.151],
+  ["M9", 229.160, 329.151], ["M9", 229.160, 335.151], ["M9", 229.160, 341.151],
+  ["M9", 241.660, 329.151], ["M9", 241.660, 335.151], ["M9", 241.660, 341.151],
+  ["M9", 229.160, 379.151], ["M9", 229.160, 385.151], ["M9", 229.160, 391.151],
+  ["M9", 241.660, 379.151], ["M9", 241.660, 385.151], ["M9", 241.660, 391.151],
+  ["M9", 229.160, 429.151], ["M9", 229.160, 435.151], ["M9", 229.160, 441.151],
+  ["M9", 241.660, 429.151], ["M9", 241.660, 435.151], ["M9", 241.660, 441.151],
+  ["M9", 229.160, 479.151], ["M9", 229.160, 485.151], ["M9", 229.160, 491.151],
+  ["M9", 241.660, 479.151], ["M9", 241.660, 485.151], ["M9", 241.660, 491.151],
+]
+
 # Scan ports in functional mode, as the ports beside them
 [[timing.port]]
 name = "scan_in*"

@@ -5,8 +5,11 @@ export BUILD_NAME = top
 export FUNC_SDC = constraints/topo_top_func.sdc
 export CLOCK_PORTS = clk ring_clk
 export SHIFT_SDC = constraints/topo_top_shift.sdc
-export MACRO_LEFS = build/tile/placed_views/topo_tile.lef
-export MACRO_LIBS = build/tile/placed_views/topo_tile_ss.lib
+export MACRO_LEFS = build/tile/topo_tile.lef
+export MACRO_LIBS = build/tile/topo_tile_ss.lib
+export MACRO_GDS = build/tile/final.gds
+export TILE_NETLIST = build/tile/final.v
+export TILE_SPEF = build/tile/final.spef
 
 # Cells left out everywhere: those without a scan twin, latches and the platform's congested sizes
 export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
@@ -19,7 +22,9 @@ export SLVT_MAX_SHARE = 28
 # Floorplan
 export TILE_MASTER = topo_tile
 export TILE_COLUMNS = 2
-export TILE_CHANNEL = 6.48
+# Channels of 9.72 um between tile rows, cut to a tile pitch on the 0.192 um grid common to the M4 and M6 tracks
+export TILE_CHANNEL = 9.72
+export TILE_TRACK_GRID = 0.192
 export COLUMN_CHANNEL = 9.72
 export STRIP_UTILIZATION = 40
 export STRIP_MIN_WIDTH = 20
@@ -27,7 +32,11 @@ export WEST_UNITS = u_input u_broadcast
 export EAST_UNITS = u_result u_counters
 export NORTH_UNITS = u_ring_master u_apply u_main_reset u_ring_reset
 export CORE_MARGIN = 2.16
-export MACRO_HALO = 0.54
+# Keep 11 sites around the tiles: at 10 sites (0.54 um) the end caps of the column channel rows sit exactly on
+# the keep-out edge, which the floorplan check reads as inside through rounding
+export MACRO_HALO = 0.594
+# Keep row pieces of the column channel, whose end caps serve as their taps
+export ROW_MIN_WIDTH = 8
 export PLACE_SITE = asap7sc7p5t
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25
@@ -50,3 +59,11 @@ export SCAN_CHAINS = 16
 export SCAN_SHARES = clk 14 ring_clk 2
 export SCAN_BALANCE_PCT = 10
 export SCAN_AVOID_LAST = *first_stage*
+
+# Pad hold by 20 ps at the clock tree and global route, and repair it again on the extracted wires after
+# routing, because the routed clock tree runs faster than its estimates, and not evenly so
+export HOLD_MARGIN = 20
+export ROUTED_HOLD_MARGIN = 10
+
+# Routing, with clock trunks allowed onto M7, the one layer that crosses the tiles
+export CLOCK_ROUTING_LAYERS = M4-M7

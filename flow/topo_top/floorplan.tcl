@@ -43,8 +43,10 @@ set tiles [lsort -integer -index 0 $tiles]
 set tile_count [llength $tiles]
 set tile_rows [expr {($tile_count + 1) / 2}]
 
-# Size the tile array and the strips around it
-set channel $::env(TILE_CHANNEL)
+# Size the tile array and the strips around it, with the tile pitch and the array's foot on the common grid of
+# the M4 and M6 tracks, so that the tiles' pins stay on the top's tracks
+set track_grid $::env(TILE_TRACK_GRID)
+set channel [expr {floor(($tile_height + $::env(TILE_CHANNEL)) / $track_grid + 1e-6) * $track_grid - $tile_height}]
 set column_channel $::env(COLUMN_CHANNEL)
 set margin $::env(CORE_MARGIN)
 set utilization [expr {$::env(STRIP_UTILIZATION) / 100.0}]
@@ -55,9 +57,9 @@ set east_width [on_grid [expr {max($::env(STRIP_MIN_WIDTH), [dict get $strip_are
 set core_width [expr {$west_width + $array_width + $east_width}]
 set north_height [on_grid [expr {max($::env(STRIP_MIN_WIDTH), [dict get $strip_area north] / $utilization / $core_width)}] $row_height]
 set die_width [on_grid [expr {$core_width + 2 * $margin}] $site_width]
-set die_height [on_grid [expr {$array_height + $north_height + 2 * $margin}] $row_height]
-puts [format "floorplan: %d tiles of %.2f x %.2f um in %d rows, strips west %.2f east %.2f north %.2f um, die %.2f x %.2f um" \
-  $tile_count $tile_width $tile_height $tile_rows $west_width $east_width $north_height $die_width $die_height]
+set die_height [on_grid [expr {[on_grid $margin $track_grid] + $array_height + $north_height + $margin}] $row_height]
+puts [format "floorplan: %d tiles of %.2f x %.2f um in %d rows, channels %.3f um, strips west %.2f east %.2f north %.2f um, die %.2f x %.2f um" \
+  $tile_count $tile_width $tile_height $tile_rows $channel $west_width $east_width $north_height $die_width $die_height]
 dict for {strip area} $strip_area {
   puts [format "floorplan: %s strip holds %.0f um2 of cells" $strip $area]
 }
@@ -70,7 +72,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Place the tiles in ring order, down column 0 and up column 1
 set column_x [list [expr {$margin + $west_width}] [expr {$margin + $west_width + $tile_width + $column_channel}]]
-set array_top [expr {$margin + $array_height}]
+set array_top [expr {[on_grid $margin $track_grid] + $array_height}]
 foreach item $tiles {
   lassign $item index inst
   set column [expr {$index / $tile_rows}]
@@ -89,10 +91,15 @@ for {set row 0} {$row < $tile_rows - 1} {incr row} {
     [expr {int(([lindex $column_x 1] + $tile_width) * $dbu)}] [expr {int(($y0 + $channel) * $dbu)}]]
   $blockage setSoft
 }
+set column_gap_x [expr {[lindex $column_x 0] + $tile_width}]
+set blockage [odb::dbBlockage_create $block \
+  [expr {int($column_gap_x * $dbu)}] [expr {int($margin * $dbu)}] \
+  [expr {int(($column_gap_x + $column_channel) * $dbu)}] [expr {int($array_top * $dbu)}]]
+$blockage setSoft
 
-# Cut rows at the tiles, dropping pieces too narrow for taps, and insert taps
+# Cut rows at the tiles and insert taps, keeping the rows of the column channel for the bus repeaters of column 1
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
-  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width 14
+  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO) -row_min_width $::env(ROW_MIN_WIDTH)
 
 source $::env(FLOW_DIR)/topo_top/pdn.tcl
 source $::env(FLOW_DIR)/topo_top/pins.tcl

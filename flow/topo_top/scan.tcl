@@ -16,38 +16,28 @@ foreach inst [$block getInsts] {
   dict lappend domains [clock_source [$inst findITerm CLK]] [list [lindex $location 0] [lindex $location 1] $inst]
 }
 
-# Run chain j from scan_in through half of its top flops, the tiles, and the other half to scan_out
+# Run chain j from scan_in straight through the tiles, then from the last tile through its band of top flops to
+# scan_out, so that every tile's scan input keeps the driver that the RTL gives it
 set chain 0
 foreach {source share} $::env(SCAN_SHARES) {
   set flops [lsort -integer -index 1 [dict get $domains $source]]
   set length [expr {int(ceil(double([llength $flops]) / $share))}]
   for {set part 0} {$part < $share} {incr part} {
     set band [order_chain [lrange $flops [expr {$part * $length}] [expr {($part + 1) * $length - 1}]] $::env(SCAN_AVOID_LAST)]
-    set half [expr {[llength $band] / 2}]
-    set head [lrange $band 0 [expr {$half - 1}]]
-    set tail [lrange $band $half end]
 
-    # Head: scan_in to the first tile
-    set input [$block findBTerm "scan_in\[$chain\]"]
-    set net [$input getNet]
-    set first_tile [lindex [$net getITerms] 0]
-    $first_tile disconnect
-    foreach flop $head {
-      [$flop findITerm SI] connect $net
-      set net [[$flop findITerm QN] getNet]
-    }
-    $first_tile connect $net
-
-    # Tail: the last tile to scan_out
+    # Rename the net that the port leaves, so that it does not read as the port's own in the netlist
     set output [$block findBTerm "scan_out\[$chain\]"]
     set net [$output getNet]
     $output disconnect
-    foreach flop $tail {
+    $net rename "scan_tail_$chain"
+
+    # Stitch the band between the last tile and scan_out
+    foreach flop $band {
       [$flop findITerm SI] connect $net
       set net [[$flop findITerm QN] getNet]
     }
     $output connect $net
-    puts "scan: chain $chain on $source holds [llength $head] top flops before the tiles and [llength $tail] after"
+    puts "scan: chain $chain on $source holds [llength $band] top flops after the tiles"
     incr chain
   }
 }

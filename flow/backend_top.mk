@@ -1,0 +1,18 @@
+# Top back-end stages
+
+ifeq ($(LEVEL),topo_top)
+
+.PHONY: bumps flat
+
+# Feed points of the grid, held against the sign-off configuration
+bumps: floorplan
+	$(PYTHON) scripts/top_bumps.py --def $(BUILD_DIR)/1_floorplan.def --check signoff/$(DESIGN_NAME).toml > $(BUILD_DIR)/reports/bumps.toml
+
+# Flat timing through the routed tiles
+flat: final
+	$(STAGE) $(BUILD_DIR)/stamps/flat --log $(BUILD_DIR)/logs/11_flat.log \
+	  --inputs $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(TILE_NETLIST) $(TILE_SPEF) $(CONSTRAINTS) flow/$(LEVEL)/flat.tcl \
+	  --outputs $(BUILD_DIR)/reports/flat.summary.rpt -- \
+	  $(PNR_RUN) flow/$(LEVEL)/flat.tcl
+
+endif

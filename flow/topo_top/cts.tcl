@@ -1,0 +1,54 @@
+# Top clock trees
+
+source $::env(FLOW_DIR)/topo_top/corners.tcl
+load_stage 5_placed
+load_constraints
+
+# Buffer each input that reaches a gate or a register directly, so that every switching port has a driver of its own
+set block [ord::get_db_block]
+set buffered 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $::env(CLOCK_PORTS) [$bterm getName]] >= 0} {
+    continue
+  }
+  set net [$bterm getNet]
+  set direct 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      set direct 1
+    }
+  }
+  if {$direct} {
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER)
+    incr buffered
+  }
+}
+puts "cts: $buffered input ports buffered"
+
+# Estimate clock wires on M5, where the trunks run, instead of the kit's average
+set_wire_rc -clock -layer M5
+
+# Build both trees, the tiles' clock pins balanced by the insertion delay of their timing views
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) {*}$::env(CTS_TREE_ARGS)
+
+# Time the ports against the built tree
+set ::clock_tree_built 1
+load_constraints
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_clock_skew -digits 1 > $build_dir/reports/6_cts.skew.rpt
+report_clock_latency -include_internal_latency -digits 1 > $build_dir/reports/6_cts.latency.rpt
+report_corners 6_cts_tree
+
+# Repair slew and load, then setup and hold at both corners
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Legalize what the repairs added
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_corners 6_cts
+save_stage 6_cts

@@ -1,0 +1,48 @@
+# Top flat timing
+
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir $::env(BUILD_DIR)
+set design $::env(DESIGN_NAME)
+set_thread_count $::env(FLOW_THREADS)
+
+# Read both corners of the cells, but no view of the tile, whose routed netlist stands in for it
+set corners {SS FF}
+define_corners {*}$corners
+foreach corner $corners {
+  foreach flavour {RVT LVT SLVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty -corner $corner [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*]] 0]
+    }
+  }
+}
+
+# Link the routed top with the routed tile in every slot
+read_verilog $::env(TILE_NETLIST)
+read_verilog $build_dir/final.v
+link_design $design
+
+# Time the functional mode, whose crossing bounds take in the tiles' registers too
+set ::clock_tree_built 1
+read_sdc $::env(FUNC_SDC)
+
+# Read the top's wires, then the tile's own wires into each copy
+read_spef $build_dir/final.spef
+set tiles [get_cells -filter "ref_name == $::env(TILE_MASTER)" *]
+foreach tile $tiles {
+  read_spef -path [get_full_name $tile] $::env(TILE_SPEF)
+}
+puts "flat: [llength $tiles] tiles linked from their routed netlist and wires"
+
+# Report each corner
+set summary [open $build_dir/reports/flat.summary.rpt w]
+foreach corner $corners {
+  set file $build_dir/reports/flat.[string tolower $corner]
+  report_checks -corner $corner -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $file.setup.rpt
+  report_checks -corner $corner -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 > $file.hold.rpt
+  set line [format "%s setup wns %.1f tns %.1f hold wns %.1f tns %.1f" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  puts $summary $line
+  puts "timing of flat: $line"
+}
+close $summary
