@@ -52,7 +52,7 @@ place-top:
 
 # Top back end
 TOP_SIGNOFF_THREADS ?= 6
-TOP_STAGES := cts-top groute-top route-top final-top gds-top bumps-top flat-top
+TOP_STAGES := cts-top groute-top route-top final-top gds-top bumps-top flat-top views-top
 
 .PHONY: $(TOP_STAGES) final-picture-top signoff-partial-top signoff-top
 
@@ -104,3 +104,20 @@ include flow/backend_targets.mk
 signoff:
 	$(MAKE) --no-print-directory -k signoff-tile signoff-top flat-top \
 	  own-checks SCAN_TILE_NETLIST=build/tile/final.v SCAN_TOP_NETLIST=build/top/final.v
+
+# Hand-off views of both levels
+HANDOFF_DIR := build/handoff
+
+.PHONY: handoff
+handoff: gds-tile views-tile gds-top views-top
+	mkdir -p $(HANDOFF_DIR)/constraints
+	for level in tile:topo_tile top:topo_top; do \
+	  folder=build/$${level%%:*}; design=$${level##*:}; \
+	  cp $$folder/final.gds $(HANDOFF_DIR)/$$design.gds && \
+	  cp $$folder/$$design.lef $$folder/$${design}_ss.lib $$folder/$${design}_tt.lib $$folder/$${design}_ff.lib $(HANDOFF_DIR)/ && \
+	  cp $$folder/final.v $(HANDOFF_DIR)/$$design.v && \
+	  cp $$folder/final.spef $(HANDOFF_DIR)/$$design.spef && \
+	  cp constraints/$${design}_*.sdc $(HANDOFF_DIR)/constraints/ || exit 1; \
+	done
+	cp constraints/topo_clocks.sdc constraints/topo_scan_ports.sdc $(HANDOFF_DIR)/constraints/
+	ls $(HANDOFF_DIR)

@@ -13,20 +13,23 @@ Views
 
 ``make handoff`` builds the views of both levels into ``build/handoff``:
 
-========================= ==============================================
-View                      Use
-========================= ==============================================
-``topo_top.gds``          layout, with the tiles' GDS merged
-``topo_top.lef``          abstract for the chip's floorplan
-``topo_top_<corner>.lib`` timing at SS and FF, one file for each corner
-``topo_top.v``            final netlist, with scan
-``topo_top_<corner>.spef`` parasitics as extracted for sign-off
-``topo_top_func.sdc``     constraints of the functional mode
-``topo_top_shift.sdc``    constraints of scan shift
-========================= ==============================================
+================================ ===================================================
+View                             Use
+================================ ===================================================
+``topo_top.gds``                 layout, with the tiles' GDS merged
+``topo_top.lef``                 abstract for the chip's floorplan
+``topo_top_ss.lib``, ``_ff``,    timing at SS, TT and FF, one file for each corner,
+``_tt``                          each written in a session of its own
+``topo_top.v``                   final netlist, with scan
+``topo_top.spef``                parasitics as extracted by the flow (ASAP7 has one
+                                 set of RC rules for every corner)
+``constraints/``                 the constraints of both levels by mode (``func``,
+                                 ``shift``), which source each other from this folder
+================================ ===================================================
 
-The tiles' views (``topo_tile.*``) are built beside them, for flat timing
-across the hierarchy.
+The tile's views (``topo_tile.*``) are built beside them, for flat timing
+across the hierarchy. The timing views are written without driving cells on
+the ports, because a driving cell would count into every arc.
 
 Clocks
 ------

@@ -81,6 +81,17 @@ give the causes and fixes.
      - 0 (deck: 0)
      - 3,035 µm², 17,867 cells, 62.5%; SIGNOFF PASS
 
+   * - ``top-route-9``
+     - d173da2
+     - top
+     - routed, sign-off
+     - +86.4 (sign-off)
+     - 0
+     - +15.8 (sign-off)
+     - 0
+     - 0 (deck: 0)
+     - die 258.23 × 500.58 µm, 129,264 µm²
+
 Records
 -------
 
@@ -90,4 +101,6 @@ Records
 * ``runs/top-place-1.rst``: the top's strips and the slow input path.
 * ``runs/tile-route.rst``: the tile's back end, runs 1 to 4, and its
   sign-off.
+* ``runs/top-route.rst``: the top's back end, runs 1 to 9, and its
+  sign-off, with the routed top in ``runs/topo_top.png``.
 * ``runs/bench-top-1.rst``: the commit race that the top testbench found.
