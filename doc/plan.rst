@@ -74,9 +74,13 @@ Floorplan
 ---------
 
 The tile is a rectangle twice as wide as tall at 58% utilization, routed on
-M1 to M6. With about 3,750 µm² of cells after the clock tree and repair,
-the core is 6,470 µm², about 114 × 57 µm. The outline is fixed from the
-measured area at RTL freeze.
+M1 to M6. The plan's estimate of 3,750 µm² of cells gave a core of about
+114 × 57 µm. The outline was fixed from the measured area at RTL freeze:
+2,836 µm² of cells after the scan swap give a core of 99.90 × 48.87 µm
+inside a 1.08 µm margin, and a die of 102.06 × 51.03 µm (5,208 µm²).
+
+The top's row channels are 9.642 µm, within the 10 µm limit, and its die is
+258.23 × 500.58 µm.
 
 Units are placed west to east in pipeline order: event buffer, pair engine,
 matrix, sum engine, compares and result. The object bus, ``cfg_apply``,
@@ -101,7 +105,7 @@ the horizontal channels between row pairs. An east strip holds result
 capture, triggers, prescalers, rate counters and the readout register, and
 a north strip the ring master, the reset synchronizers and the test ports.
 The top routes signals on M1 to M7, and its grid on M8 and M9 joins the
-tiles' M6 pins. The estimated die is about 270 × 535 µm.
+tiles' M6 pins. The die was estimated at about 270 × 535 µm.
 
 Clocks and reset
 ----------------
@@ -161,3 +165,11 @@ boundary.
 The critical paths are the cosh table into the multiply and the nine
 matrix reads into the triple and quad adders. Both are pipelined in the RTL
 until placed timing at SS is within 5% of the period.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d672826, the last commit that changed a file
+under ``rtl/``. Both levels were laid out and signed off from it. From
+then on a change of the RTL needs a reason from a sign-off report, a review
+or a failing test, recorded in ``runs/`` with the change.
