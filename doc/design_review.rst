@@ -85,7 +85,7 @@ First review
      - low
      - The plan's figure is corrected. A repeated 250 µm net takes about
        330 ps at SS, within the 518 ps input budget.
-     - top placement timing on the bus paths (``runs/runs.rst``); flat timing is still to come
+     - the top's routed timing and flat timing across the levels (``runs/top-route.rst``)
 
 Second review
 -------------

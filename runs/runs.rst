@@ -90,7 +90,7 @@ give the causes and fixes.
      - +15.8 (sign-off)
      - 0
      - 0 (deck: 0)
-     - die 258.23 × 500.58 µm, 129,264 µm²
+     - die 258.23 × 500.58 µm, 129,264 µm²; SIGNOFF PASS
 
 Records
 -------

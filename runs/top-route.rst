@@ -72,3 +72,17 @@ mean clock arrival. The deck ran on 266 of 1,326 windows, as sign-off
 samples them. The floorplan check counts end caps that lie exactly on the
 0.54 µm keep-out edge as inside, by rounding, and the halo is 0.594 µm to
 avoid it.
+
+The recorded sign-off of run 9 (``signoff run signoff/topo_top.toml
+--record``, commit 8ddd826):
+
+::
+
+    PASS  slack, clocks, electrical, corners, parasitics, sdc, constrained
+    PASS  ir     note: static, VDD and VSS at the 300 points of power.sources
+    PASS  drc, lvs, routing, placement, grid, macros, levels
+    PASS  equiv, rtl, structure, crossings, gatesim, bench, coverage, mutants
+    figures: setup_slack_ns=0.086397 hold_slack_ns=0.01579 synth_cells=20711
+             die_area_um2=1.2926e+05 power_mw=133.74 latency_difference_cycles=0
+    SIGNOFF PASS topo_top: 29 passed; not applicable: frozen, antenna, rebuilt,
+             faults, record
