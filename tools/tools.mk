@@ -9,8 +9,9 @@ SIM_TOOL := poppy
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH_TOOL) $(SYNTH_SCRIPT)
 
-# Place and route runs one stage script a call
+# Place and route runs one stage script a call, with the router's own settings applied to each loaded design
 PNR_RUN = $(PNR_TOOL) -exit -no_splash -threads $(FLOW_THREADS)
+export ROUTER_SETTINGS := tools/router_settings.tcl
 
 # Equivalence: reference from the RTL, then the job
 EQUIV_REFERENCE = $(SYNTH_TOOL) ref --threads $(FLOW_THREADS)

@@ -1,0 +1,7 @@
+# Router settings
+
+# Leave out the router's own crosstalk cures, the buffers on nets over and into the tiles and ahead of resets,
+# because sign-off times by the cells' tables without coupling and no limit asks for them
+if {[info exists ::env(ROUTER_NOISE_CURES)] && !$::env(ROUTER_NOISE_CURES)} {
+  set_signoff_parts -noise_cures 0
+}
