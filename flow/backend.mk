@@ -14,6 +14,7 @@ export CTS_MAX_SINK_SLEW ?= 60
 # Repair after the tree and at global route, margins in ps and in percent of the limits
 export SETUP_MARGIN ?= 10
 export HOLD_MARGIN ?= 10
+export ROUTED_HOLD_MARGIN ?= 5
 export SLEW_MARGIN ?= 10
 export CAP_MARGIN ?= 10
 
@@ -23,39 +24,47 @@ export ROUTING_ADJUSTMENT ?= 0.25
 export FILL_CELLS ?= DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*
 export PHYSICAL_CELLS ?= DECAP* FILLER* TAPCELL*
 
-BACKEND_INPUTS := $(COMMON) $(CONSTRAINTS) flow/$(LEVEL)/corners.tcl flow/backend.mk tools/backend.mk
+BACKEND_INPUTS := $(COMMON) $(CONSTRAINTS) flow/common/corners.tcl flow/$(LEVEL)/corners.tcl flow/backend.mk tools/backend.mk
 CTS_VARIABLES := PORT_BUFFER CTS_TREE_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 
-.PHONY: cts groute route final gds views final-picture
+.PHONY: cts groute route eco final gds views final-picture
 
 # Clock trees, repair at both corners
 cts: repair
 	$(STAGE) $(BUILD_DIR)/stamps/cts --log $(BUILD_DIR)/logs/6_cts.log \
 	  --inputs $(BUILD_DIR)/5_placed.def $(BACKEND_INPUTS) flow/$(LEVEL)/cts.tcl \
-	  --variables $(CTS_VARIABLES) \
+	  --variables $(CTS_VARIABLES) HOLD_CELLS \
 	  --outputs $(BUILD_DIR)/6_cts.def -- \
 	  $(PNR_RUN) flow/$(LEVEL)/cts.tcl
 
 # Global route, repair on routed estimates
 groute: cts
 	$(STAGE) $(BUILD_DIR)/stamps/groute --log $(BUILD_DIR)/logs/7_groute.log \
-	  --inputs $(BUILD_DIR)/6_cts.def $(BACKEND_INPUTS) flow/$(LEVEL)/groute.tcl \
-	  --variables CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN \
+	  --inputs $(BUILD_DIR)/6_cts.def $(BACKEND_INPUTS) flow/common/groute.tcl \
+	  --variables CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN HOLD_CELLS \
 	  --outputs $(BUILD_DIR)/7_groute.def -- \
-	  $(PNR_RUN) flow/$(LEVEL)/groute.tcl
+	  $(PNR_RUN) flow/common/groute.tcl
 
 # Fill and detailed route
 route: groute
 	$(STAGE) $(BUILD_DIR)/stamps/route --log $(BUILD_DIR)/logs/8_route.log \
 	  --inputs $(BUILD_DIR)/7_groute.def $(BACKEND_INPUTS) flow/$(LEVEL)/route.tcl \
 	  --variables FILL_CELLS \
-	  --outputs $(BUILD_DIR)/8_route.def -- \
+	  --outputs $(BUILD_DIR)/8_route.def $(BUILD_DIR)/8_route.spef -- \
 	  $(PNR_RUN) flow/$(LEVEL)/route.tcl
 
+# Hold repair on the extracted wires of the routed database
+eco: route
+	$(STAGE) $(BUILD_DIR)/stamps/eco --log $(BUILD_DIR)/logs/9_eco.log \
+	  --inputs $(BUILD_DIR)/8_route.def $(BUILD_DIR)/8_route.spef $(BACKEND_INPUTS) flow/common/eco.tcl flow/$(LEVEL)/eco.tcl \
+	  --variables ROUTED_HOLD_MARGIN FILL_CELLS HOLD_CELLS \
+	  --outputs $(BUILD_DIR)/9_eco.def -- \
+	  $(PNR_RUN) flow/$(LEVEL)/eco.tcl
+
 # Final database, netlist, parasitics and reports
-final: route
-	$(STAGE) $(BUILD_DIR)/stamps/final --log $(BUILD_DIR)/logs/9_final.log \
-	  --inputs $(BUILD_DIR)/8_route.def $(BACKEND_INPUTS) flow/$(LEVEL)/final.tcl \
+final: eco
+	$(STAGE) $(BUILD_DIR)/stamps/final --log $(BUILD_DIR)/logs/10_final.log \
+	  --inputs $(BUILD_DIR)/9_eco.def $(BACKEND_INPUTS) flow/$(LEVEL)/final.tcl \
 	  --variables PHYSICAL_CELLS \
 	  --outputs $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef -- \
 	  $(PNR_RUN) flow/$(LEVEL)/final.tcl
@@ -66,7 +75,7 @@ GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavo
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 gds: final
-	$(STAGE) $(BUILD_DIR)/stamps/gds --log $(BUILD_DIR)/logs/10_gds.log \
+	$(STAGE) $(BUILD_DIR)/stamps/gds --log $(BUILD_DIR)/logs/11_gds.log \
 	  --inputs $(BUILD_DIR)/final.def scripts/gds_merge.py \
 	  --outputs $(BUILD_DIR)/final.gds -- \
 	  $(GDS_PYTHON) scripts/gds_merge.py --def $(BUILD_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -76,7 +85,7 @@ gds: final
 VIEW_CORNERS ?= SS TT FF
 
 views: final
-	$(STAGE) $(BUILD_DIR)/stamps/views --log $(BUILD_DIR)/logs/10_views.log \
+	$(STAGE) $(BUILD_DIR)/stamps/views --log $(BUILD_DIR)/logs/11_views.log \
 	  --inputs $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef $(COMMON) $(CONSTRAINTS) flow/$(LEVEL)/views.tcl \
 	  --variables VIEW_CORNERS \
 	  --outputs $(BUILD_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN_NAME)_$(shell echo $(corner) | tr A-Z a-z).lib) -- \

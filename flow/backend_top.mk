@@ -10,7 +10,7 @@ bumps: floorplan
 
 # Flat timing through the routed tiles
 flat: final
-	$(STAGE) $(BUILD_DIR)/stamps/flat --log $(BUILD_DIR)/logs/11_flat.log \
+	$(STAGE) $(BUILD_DIR)/stamps/flat --log $(BUILD_DIR)/logs/12_flat.log \
 	  --inputs $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(TILE_NETLIST) $(TILE_SPEF) $(CONSTRAINTS) flow/$(LEVEL)/flat.tcl \
 	  --outputs $(BUILD_DIR)/reports/flat.summary.rpt -- \
 	  $(PNR_RUN) flow/$(LEVEL)/flat.tcl

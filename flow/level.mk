@@ -13,7 +13,7 @@ export SYNTH_NETLIST := $(BUILD_DIR)/synth/$(DESIGN_NAME).v
 
 PYTHON ?= python3
 STAGE := $(PYTHON) scripts/stage.py
-COMMON := $(wildcard flow/common/*.tcl) flow/$(LEVEL)/config.mk
+COMMON := $(addprefix flow/common/,setup.tcl database.tcl scan.tcl hold_classes.tcl check_case.tcl) flow/$(LEVEL)/config.mk $(ROUTER_SETTINGS)
 CONSTRAINTS := constraints/topo_clocks.sdc constraints/topo_scan_ports.sdc $(wildcard constraints/$(DESIGN_NAME)_*.sdc)
 
 .PHONY: synth floorplan place scan slices repair abstract equivalence picture
@@ -38,7 +38,7 @@ floorplan: synth
 # Global placement
 place: floorplan
 	$(STAGE) $(BUILD_DIR)/stamps/place --log $(BUILD_DIR)/logs/2_place.log \
-	  --inputs $(BUILD_DIR)/1_floorplan.def $(COMMON) $(CONSTRAINTS) flow/$(LEVEL)/place.tcl flow/$(LEVEL)/pins.tcl \
+	  --inputs $(BUILD_DIR)/1_floorplan.def $(COMMON) $(CONSTRAINTS) flow/$(LEVEL)/place.tcl flow/$(LEVEL)/pins.tcl $(wildcard flow/$(LEVEL)/groups.tcl) \
 	  --outputs $(BUILD_DIR)/2_place.def -- \
 	  $(PNR_RUN) flow/$(LEVEL)/place.tcl
 

@@ -55,3 +55,9 @@ figure = "die_aspect_ratio"
 value = "die_width_um / die_height_um"
 min = 1.98
 max = 2.02
+
+# Outline at RTL freeze: the placed cell area at 58% utilization of the core, 102.06 x 51.03 um
+[[goal]]
+figure = "die_area_um2"
+min = 5150
+max = 5260

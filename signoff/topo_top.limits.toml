@@ -93,3 +93,8 @@ max = 0
 figure = "latency_difference_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: sixteen tiles in two columns of eight, channels and strips, 258.23 x 500.58 um
+[[goal]]
+figure = "die_area_um2"
+max = 131000

@@ -8,15 +8,24 @@ proc save_stage {name} {
   puts "saved stage $name"
 }
 
+# Apply the router's own settings of the level
+proc apply_router_settings {} {
+  if {[info exists ::env(ROUTER_SETTINGS)]} {
+    source $::env(ROUTER_SETTINGS)
+  }
+}
+
 # Open the netlist of synthesis
 proc load_netlist {} {
   read_verilog $::env(SYNTH_NETLIST)
   link_design $::design
+  apply_router_settings
 }
 
 # Open a saved stage
 proc load_stage {name} {
   read_db $::build_dir/$name.odb
+  apply_router_settings
   puts "restored stage $name"
 }
 

@@ -168,3 +168,77 @@ proc release_tie {net} {
   }
   odb::dbNet_destroy $net
 }
+
+# Find the scan flop whose SI a net reaches, directly or through buffers, and whether buffers lie between
+proc next_in_chain {net} {
+  set nets [list $net 0]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net buffered]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match "SDFH*" $master]} {
+        return [list $inst $buffered]
+      }
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master] && [[$inst findITerm Y] getNet] ne "NULL"} {
+        lappend nets [[$inst findITerm Y] getNet] 1
+      }
+    }
+  }
+  return {}
+}
+
+# Walk a chain from the net ahead of its first flop, and return its runs of flops joined net to net
+proc chain_runs {net} {
+  set runs {}
+  set run {}
+  while {1} {
+    set found [next_in_chain $net]
+    if {$found eq ""} {
+      break
+    }
+    lassign $found flop buffered
+    if {$buffered && [llength $run] > 0} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $flop
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+      break
+    }
+  }
+  if {[llength $run] > 0} {
+    lappend runs $run
+  }
+  return $runs
+}
+
+# Order the inner flops of each run of a chain by their leaf clock net, so that most links launch and capture
+# on one leaf and the skew between leaves adds no hold repair; the ends of each run keep their neighbours
+proc reorder_by_leaf {flops} {
+  set moved 0
+  if {[llength $flops] < 3} {
+    return 0
+  }
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+  set inner [lrange $flops 1 end-1]
+  set groups {}
+  foreach flop $inner {
+    dict lappend groups [[$flop findITerm CLK] getNet] $flop
+  }
+  set ordered [concat {*}[dict values $groups]]
+  set previous $first
+  foreach flop [concat $ordered [list $last]] {
+    set net [[$previous findITerm QN] getNet]
+    set pin [$flop findITerm SI]
+    if {[$pin getNet] ne $net} {
+      $pin disconnect
+      $pin connect $net
+      incr moved
+    }
+    set previous $flop
+  }
+  return $moved
+}

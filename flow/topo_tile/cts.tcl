@@ -50,7 +50,7 @@ report_corners 6_cts_tree
 
 # Repair slew and load, then setup and hold at both corners
 set_dont_touch [get_cells $fixed]
-repair_electrical
+repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 

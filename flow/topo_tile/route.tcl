@@ -16,3 +16,9 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 check_antennas -report_file $build_dir/reports/8_route.antenna.rpt
 
 save_stage 8_route
+
+# Extract the routed wires for the hold repair, after the database is saved, because extraction drops the router's patches
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/8_route.spef
+read_spef $build_dir/8_route.spef
+report_corners 8_route

@@ -52,6 +52,8 @@ export PIN_LAYERS = M4 M5 M6 M7
 export REPAIR_AFTER = scan
 export REPAIR_FROM = 3_scan
 export PLACE_DENSITY = 0.60
+# Width of the block of each broadcast group's copy registers, beside its tiles' pin edge, within the column channel
+export GROUP_WIDTH = 8.0
 
 # Scan
 export SCAN_CHAINS = 16
@@ -60,10 +62,16 @@ export SCAN_SHARES = clk 14 ring_clk 2
 export SCAN_BALANCE_PCT = 10
 export SCAN_AVOID_LAST = *first_stage*
 
-# Pad hold by 20 ps at the clock tree and global route, and repair it again on the extracted wires after
-# routing, because the routed clock tree runs faster than its estimates, and not evenly so
-export HOLD_MARGIN = 20
-export ROUTED_HOLD_MARGIN = 10
+# Leave out the router's crosstalk cures, which no limit asks for and which buffered 3,400 nets over the tiles
+export ROUTER_NOISE_CURES = 0
+
+# Pad hold by 5 ps ahead of routing and repair what remains on the extracted wires after it, since sign-off asks
+# for no hold slack beyond the 8 ps of uncertainty, and a margin of 20 ps doubled the hold cells
+export HOLD_MARGIN = 5
+export ROUTED_HOLD_MARGIN = 5
+
+# Free the kit's delay cells for hold repair, which give more delay a cell than the smallest buffer
+export HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
 # Routing, with clock trunks allowed onto M7, the one layer that crosses the tiles
 export CLOCK_ROUTING_LAYERS = M4-M7

@@ -1,6 +1,7 @@
 # Top clock trees
 
 source $::env(FLOW_DIR)/topo_top/corners.tcl
+source $::env(FLOW_DIR)/common/scan.tcl
 load_stage 5_placed
 load_constraints
 
@@ -31,6 +32,30 @@ set_wire_rc -clock -layer M5
 # Build both trees, the tiles' clock pins balanced by the insertion delay of their timing views
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) {*}$::env(CTS_TREE_ARGS)
 
+# Find the runs of top flops of a chain behind the tile that it leaves last
+proc chain_tail_runs {chain} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set runs [chain_runs [[$inst findITerm "scan_out\[$chain\]"] getNet]]
+      if {[llength $runs] > 0} {
+        return $runs
+      }
+    }
+  }
+  error "cts: chain $chain reaches no top flop"
+}
+
+# Order the top's part of each scan chain by leaf clock net, now that the leaves are known
+set links 0
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set runs [chain_tail_runs $chain]
+  foreach run $runs {
+    incr links [reorder_by_leaf $run]
+  }
+  puts "cts: chain $chain holds [llength [concat {*}$runs]] top flops in [llength $runs] runs"
+}
+puts "cts: $links scan links moved to follow the clock leaves"
+
 # Time the ports against the built tree
 set ::clock_tree_built 1
 load_constraints
@@ -39,6 +64,8 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $build_dir/reports/6_cts.skew.rpt
 report_clock_latency -include_internal_latency -digits 1 > $build_dir/reports/6_cts.latency.rpt
 report_corners 6_cts_tree
+report_hold_classes 6_cts_tree FF $::env(HOLD_MARGIN)
+report_hold_classes 6_cts_tree_ss SS $::env(HOLD_MARGIN)
 
 # Repair slew and load, then setup and hold at both corners
 repair_design
@@ -51,4 +78,5 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_corners 6_cts
+report_added_cells 6_cts
 save_stage 6_cts

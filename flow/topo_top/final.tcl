@@ -1,7 +1,7 @@
 # Top final database and reports
 
 source $::env(FLOW_DIR)/topo_top/corners.tcl
-load_stage 8_route
+load_stage 9_eco
 set ::clock_tree_built 1
 load_constraints
 

@@ -1,0 +1,32 @@
+# Global route
+
+source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/corners.tcl
+load_stage 6_cts
+set ::clock_tree_built 1
+load_constraints
+set_wire_rc -clock -layer M5
+
+# Set layers and their capacity
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_ROUTING_LAYERS)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# Route on the gcell grid
+global_route -congestion_report_file $build_dir/reports/7_groute.congestion.rpt
+estimate_parasitics -global_routing
+report_corners 7_groute_first
+
+# Repair on routed estimates, then route what the repairs touched
+repair_limits
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $build_dir/reports/7_groute.congestion.rpt
+
+# Check antennas on the routes
+check_antennas -report_file $build_dir/reports/7_groute.antenna.rpt
+
+estimate_parasitics -global_routing
+report_corners 7_groute
+save_stage 7_groute
