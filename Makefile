@@ -103,7 +103,7 @@ include flow/backend_targets.mk
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory -k signoff-tile signoff-top flat-top \
-	  own-checks SCAN_TILE_NETLIST=build/tile/final.v SCAN_TOP_NETLIST=build/top/final.v
+	  own-checks final-checks SCAN_TILE_NETLIST=build/tile/final.v SCAN_TOP_NETLIST=build/top/final.v
 
 # Hand-off views of both levels
 HANDOFF_DIR := build/handoff

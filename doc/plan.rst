@@ -79,8 +79,17 @@ M1 to M6. The plan's estimate of 3,750 µm² of cells gave a core of about
 2,836 µm² of cells after the scan swap give a core of 99.90 × 48.87 µm
 inside a 1.08 µm margin, and a die of 102.06 × 51.03 µm (5,208 µm²).
 
-The top's row channels are 9.642 µm, within the 10 µm limit, and its die is
-258.23 × 500.58 µm.
+Utilization is the area of the standard cells and taps over the core area,
+which is the extent of the rows. At the top the tiles count as cells. Taps
+are counted because they take row sites before placement, as the sign-off
+figure counts them. Fillers and decaps are left out: they are added after
+routing only to fill the sites that the placement left, so with them every
+routed layout would be at 100%. At sign-off the tile's utilization must lie
+within one point of 58%, its die between 5,150 and 5,260 µm², and the top's
+die must be at most 131,000 µm².
+
+The top's row channels are 9.642 µm and its column channel 9.72 µm, within
+the 10 µm limit, and its die is 258.23 × 500.58 µm.
 
 Units are placed west to east in pipeline order: event buffer, pair engine,
 matrix, sum engine, compares and result. The object bus, ``cfg_apply``,
@@ -95,7 +104,10 @@ stage lies in the same row band, and the stages stand in columns from west
 to east. The slices keep the nine matrix reads of a bit within one row band,
 which is the main remedy for the tile's congestion. At sign-off at least 95%
 of these registers must lie within 2 µm of their scripted sites with the
-bit order intact.
+bit order intact. The check finds each register in the final layout by the
+name that the slice script wrote. The scan swap and resizing keep that
+name, and a register whose name is missing counts as a failure, never as
+skipped.
 
 The top places the tiles in two columns of ``NUM_TILES`` / 2, all in R0,
 with plain channels of at most 10 µm. A west strip holds the input
@@ -143,6 +155,15 @@ bumps 50 µm apart as 16 µm pads, which are given to sign-off as the source
 points. The 3% static IR-drop limit is shared as 1% in the tile and 2% in
 the top, since the drops of the two levels add. SLVT cells are at most 28%
 of each level, and LVT is unrestricted.
+
+The SLVT share is counted on each level's final netlist, over the level's
+own logic cells. The top's count leaves out the tile instances, whose cells
+are counted in the tile's netlist. Taps, fillers and decaps are not counted
+at either level. They carry no logic, and they fill whatever sites the
+placement left in the flavour that the flow chooses, so counting them would
+make the share follow the free area rather than the logic. Most of them are
+RVT, so leaving them out also gives the higher share (tile 4.9% rather than
+4.4% on the final layout).
 
 Timing budgets
 --------------

@@ -1,4 +1,4 @@
-# Scan shift and reset checks
+# Scan shift, reset and final layout checks
 
 include tools/simulate.mk
 
@@ -62,3 +62,47 @@ reset-x-top-netlist:
 test-own-checks:
 	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/scan_shift_cases.py
 	SIMULATE="$(SIMULATE)" $(PYTHON) scripts/reset_x_cases.py
+
+# Checks of the final layouts against the targets that sign-off does not judge
+FINAL_TILE_DEF ?= build/tile/final.def
+FINAL_TILE_NETLIST ?= build/tile/final.v
+FINAL_TILE_SITES ?= build/tile/reports/slice_sites.csv
+FINAL_TOP_DEF ?= build/top/final.def
+FINAL_TOP_NETLIST ?= build/top/final.v
+FINAL_TILE_REPORTS := build/tile/reports
+FINAL_TOP_REPORTS := build/top/reports
+
+# The channel width and the strap layers of the specification
+TOP_CHANNEL := --max-channel 10
+TOP_STRAPS := --supply-straps M8 M9
+
+.PHONY: final-checks final-checks-tile final-checks-top
+.PHONY: final-floorplan-tile final-slices-tile final-vt-share-tile final-floorplan-top final-vt-share-top
+
+final-checks: final-checks-tile final-checks-top
+
+# Tile
+final-checks-tile: final-floorplan-tile final-slices-tile final-vt-share-tile
+
+final-floorplan-tile:
+	$(PYTHON) scripts/check_floorplan.py --level topo_tile --def $(FINAL_TILE_DEF) --final \
+	  --report $(FINAL_TILE_REPORTS)/final_floorplan.rpt
+
+final-slices-tile:
+	$(PYTHON) scripts/check_slices.py --def $(FINAL_TILE_DEF) --sites $(FINAL_TILE_SITES) \
+	  --report $(FINAL_TILE_REPORTS)/final_slices.rpt
+
+final-vt-share-tile:
+	$(PYTHON) scripts/check_vt_share.py $(FINAL_TILE_NETLIST) --settings flow/topo_tile/config.mk \
+	  --report $(FINAL_TILE_REPORTS)/final_vt_share.rpt
+
+# Top
+final-checks-top: final-floorplan-top final-vt-share-top
+
+final-floorplan-top:
+	$(PYTHON) scripts/check_floorplan.py --level topo_top --def $(FINAL_TOP_DEF) --final \
+	  $(TOP_CHANNEL) $(TOP_STRAPS) --report $(FINAL_TOP_REPORTS)/final_floorplan.rpt
+
+final-vt-share-top:
+	$(PYTHON) scripts/check_vt_share.py $(FINAL_TOP_NETLIST) --settings flow/topo_top/config.mk \
+	  --report $(FINAL_TOP_REPORTS)/final_vt_share.rpt
