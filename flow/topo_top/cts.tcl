@@ -5,11 +5,12 @@ source $::env(FLOW_DIR)/common/scan.tcl
 load_stage 5_placed
 load_constraints
 
-# Buffer each input that reaches a gate or a register directly, so that every switching port has a driver of its own
+# Buffer each port that meets a gate or a register directly, so that every switching port has a driver or load of
+# its own, and keep every buffer at a port, which later repairs would otherwise take out where it gains no time
 set block [ord::get_db_block]
 set buffered 0
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $::env(CLOCK_PORTS) [$bterm getName]] >= 0} {
+  if {[$bterm getSigType] ne "SIGNAL" || [lsearch -exact $::env(CLOCK_PORTS) [$bterm getName]] >= 0} {
     continue
   }
   set net [$bterm getNet]
@@ -19,12 +20,27 @@ foreach bterm [$block getBTerms] {
       set direct 1
     }
   }
-  if {$direct} {
-    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER)
-    incr buffered
+  if {!$direct} {
+    continue
+  }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_out -net_name port_out
+  } else {
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_in -net_name port_in
+  }
+  incr buffered
+}
+set kept {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [lsearch -exact $::env(CLOCK_PORTS) [$bterm getName]] >= 0} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    lappend kept [[$iterm getInst] getName]
   }
 }
-puts "cts: $buffered input ports buffered"
+set_dont_touch [get_cells [lsort -unique $kept]]
+puts "cts: $buffered ports buffered, [llength [lsort -unique $kept]] port buffers kept"
 
 # Estimate clock wires on M5, where the trunks run, instead of the kit's average
 set_wire_rc -clock -layer M5
