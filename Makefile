@@ -106,18 +106,4 @@ signoff:
 	  own-checks final-checks SCAN_TILE_NETLIST=build/tile/final.v SCAN_TOP_NETLIST=build/top/final.v
 
 # Hand-off views of both levels
-HANDOFF_DIR := build/handoff
-
-.PHONY: handoff
-handoff: gds-tile views-tile gds-top views-top
-	mkdir -p $(HANDOFF_DIR)/constraints
-	for level in tile:topo_tile top:topo_top; do \
-	  folder=build/$${level%%:*}; design=$${level##*:}; \
-	  cp $$folder/final.gds $(HANDOFF_DIR)/$$design.gds && \
-	  cp $$folder/$$design.lef $$folder/$${design}_ss.lib $$folder/$${design}_tt.lib $$folder/$${design}_ff.lib $(HANDOFF_DIR)/ && \
-	  cp $$folder/final.v $(HANDOFF_DIR)/$$design.v && \
-	  cp $$folder/final.spef $(HANDOFF_DIR)/$$design.spef && \
-	  cp constraints/$${design}_*.sdc $(HANDOFF_DIR)/constraints/ || exit 1; \
-	done
-	cp constraints/topo_clocks.sdc constraints/topo_scan_ports.sdc $(HANDOFF_DIR)/constraints/
-	ls $(HANDOFF_DIR)
+include flow/handoff.mk

@@ -1,0 +1,246 @@
+Hand-off views
+==============
+
+Photinia-TOPO goes to chip integration as two hardened ASAP7 blocks,
+``topo_tile`` and ``topo_top``, whose top holds 16 placed tiles. For each
+block you get its layout, abstract, timing views, netlists, parasitics and
+constraints, all taken from the final databases that sign-off judged. The
+constraints are written out by the timer as plain SDC and read back in a
+fresh timing session before the files are listed in a manifest. The
+integration guide (``doc/integration.rst``) gives the outline, pins,
+clocks, budgets and test modes that these files carry.
+
+Making the hand-off
+-------------------
+
+You run the targets from the project root. ``HANDOFF_DIR`` names the
+folder (default ``build/handoff``), and ``FLOW_THREADS`` the threads of
+the router and OpenROAD.
+
+========================== ==================================================================
+Command                    Result
+========================== ==================================================================
+``make handoff``           the GDS and views stages of both levels brought up to date, then
+                           ``make handoff-files``
+``make handoff-files``     the files of both levels written from the layouts as they stand,
+                           read back, and listed in ``MANIFEST``
+``make handoff-check``     the constraints of a written hand-off read back again, without
+                           writing anything else
+========================== ==================================================================
+
+``make handoff`` runs every flow stage whose inputs have changed, which can
+mean a full rebuild of both levels. ``make handoff-files`` runs no flow
+stage and takes about five minutes on four threads, so you can use it on
+layouts that are already built. The rules stand in ``flow/handoff.mk``.
+
+Files
+-----
+
+In the table ``DESIGN`` is ``topo_tile`` or ``topo_top``, and ``BUILD``
+is the level's build folder (``build/tile`` or ``build/top``).
+
+=============================== ============================================ =================================================
+File                            Contents                                     Written by
+=============================== ============================================ =================================================
+``DESIGN.gds``                  the layout with the cells' own layouts       ``scripts/gds_merge.py`` in the ``gds`` stage
+                                merged in, and the tiles' at the top         (KLayout), copied from ``BUILD/final.gds``
+``DESIGN.lef``                  abstract with signal pins, supply pins and   ``write_abstract_lef -bloat_occupied_layers`` in
+                                obstructions                                 ``flow/DESIGN/views.tcl`` (router, ``views``
+                                                                             stage), copied
+``DESIGN_ss.lib``,              timing views at SS, TT and FF, each          ``write_timing_model`` in ``flow/DESIGN/views.tcl``,
+``DESIGN_tt.lib``,              written in a session of its own              one router session a corner, copied
+``DESIGN_ff.lib``
+``DESIGN.v``                    final netlist without taps, fillers and      ``write_verilog -remove_cells $PHYSICAL_CELLS``
+                                decaps, for timing and simulation            in ``flow/DESIGN/final.tcl`` (router, ``final``
+                                                                             stage), copied from ``BUILD/final.v``
+``DESIGN_physical.v``           final netlist with every cell, physical      ``write_verilog -include_pwr_gnd`` in
+                                ones too, and the ``VDD`` and ``VSS``        ``flow/common/handoff/netlist.tcl`` (router)
+                                connections, for LVS and power-aware checks
+``DESIGN.spef``                 parasitics of the routed wires, for SS, TT   ``extract_parasitics`` in
+                                and FF alike                                 ``flow/common/handoff/spef.tcl`` (OpenROAD)
+``DESIGN_func.sdc``,            constraints of the functional and scan       ``write_sdc`` in ``flow/common/handoff/sdc.tcl``
+``DESIGN_shift.sdc``            shift modes                                  (router), one session a mode
+``reports/DESIGN_MODE_CORNER``  read-back of one mode at one corner, with    ``flow/common/handoff/check.tcl`` (``sta``)
+``.rpt``                        clocks, slack and the worst paths
+``MANIFEST``                    commit and SHA-256 checksum of every file    ``make handoff-files``
+                                above
+=============================== ============================================ =================================================
+
+The folder ``work/`` holds the logs of each step and the run-time Liberty
+copies of the read-back. It is not part of the hand-off and is not in the
+manifest. Nothing under ``build/`` is committed.
+
+Abstracts
+---------
+
+Both abstracts have their supply pins and obstructions, and the hand-off
+stops when an abstract lacks either.
+
+========= ======================================= ============================================
+Block     Supply pins                             Obstructions
+========= ======================================= ============================================
+topo_tile ``VDD`` (power) and ``VSS`` (ground),   the whole outline on M1 to M6 and the six Vt
+          9 straps each on M6                     layers
+topo_top  ``VDD`` (power) and ``VSS`` (ground),   the whole outline on M1 to M9 and the six Vt
+          20 and 21 straps on M9                  layers
+========= ======================================= ============================================
+
+Netlists
+--------
+
+The flow's final netlist (``BUILD/final.v``) leaves out the physical cells
+(``PHYSICAL_CELLS`` of ``flow/backend.mk``: ``DECAP*``, ``FILLER*`` and
+``TAPCELL*``), so it is handed off as ``DESIGN.v``. The hand-off writes the
+other form from the final database. Both top netlists instantiate
+``topo_tile`` as a block, so you need the tile's netlist too for a flat
+view.
+
+========= ================ =============== ======================
+Block     ``DESIGN.v``     Physical cells  ``DESIGN_physical.v``
+========= ================ =============== ======================
+topo_tile 17,867           18,375          36,242
+topo_top  47,354           157,832         205,186
+========= ================ =============== ======================
+
+The cells of ``DESIGN_physical.v`` are the components of the final DEF.
+
+Parasitics
+----------
+
+Sign-off extracts each level once, with the platform's one rule set
+(``rcx_patterns.rules``, model 0) and the via resistances of the
+platform's ``setRC.tcl``, and times SS, TT and FF on that same file. The
+hand-off SPEF is extracted the same way in OpenROAD from the final DEF,
+and it equals sign-off's file except for the date line. You use it at all
+three corners.
+
+The router's own extraction (``BUILD/final.spef``) is not handed off.
+On the tile it gives 9% more wire capacitance and 2% less resistance than
+sign-off's. The flow's final reports and the timing views rest on it, so
+the views can be slightly pessimistic against the SPEF.
+
+Constraints
+-----------
+
+The project's constraints (``constraints/DESIGN_MODE.sdc``) source
+the sign-off command's helper, ``/opt/signoff/sdc.tcl``, and set each port
+budget against the mean clock arrival at the block's registers with
+``at_mean_arrival``. Once the tree is built, the helper returns
+``-clock CLOCK -reference_pin PIN``, where ``PIN`` is the clock pin of the
+register whose arrival lies nearest the mean. Your timer does not have the
+helper, so the hand-off SDC is written by the router with ``write_sdc``
+from the final database, with the hand-off SPEF, all three corners and
+``::clock_tree_built`` set to 1, after the project's SDC of the mode has
+been read.
+
+The hand-off SDC carries the same clocks, budgets, margins, derates, case
+analysis, exceptions, drivers and loads as the project's. Every helper
+call is resolved to a fixed reference pin, so each port delay counts from
+that register's clock arrival, which your timer computes at every corner.
+The pin is chosen once for SS, TT and FF together, and its arrival is
+within 0.5 ps of the mean at each:
+
+========= ========== ====================================================== ======= ======= =======
+Block     Clock      Reference pin                                          SS (ps) TT (ps) FF (ps)
+========= ========== ====================================================== ======= ======= =======
+topo_tile clk        ``u_event_buffer.input_data[45]$_DFF_P_/CLK``          −0.3    +0.1    +0.3
+topo_tile ring_clk   ``u_ring_node.g_window[3].low[0]$_DFF_P_/CLK``         +0.1    +0.1    +0.1
+topo_top  clk        ``u_result.mask_active[88]$_SDFF_PP0_/CLK``            +0.2    0.0     −0.5
+topo_top  ring_clk   ``u_ring_master.u_registers.g_prescale[0]``            +0.3    −0.1    −0.2
+                     ``.factor[22]$_DFF_P_/CLK``
+========= ========== ====================================================== ======= ======= =======
+
+The other differences from the project's SDC are of form only:
+
+* Times are in ps and loads in fF, as its ``set_units`` line says.
+* Lists built in Tcl, such as the top's own registers of each clock, are
+  written out as lists of cells.
+* ``set_driving_cell`` names no library, because ``write_sdc`` names the
+  SS library, which would not be found at TT or FF. Your timer takes
+  ``BUFx2_ASAP7_75t_R`` from the corner that it has loaded.
+* The derates are written without ``-cell_delay`` and ``-net_delay``,
+  which in SDC means both.
+
+The reference pins lie inside the block, so the SDC serves timing of the
+block's netlist with its SPEF, alone or inside your design. A timer that
+sees the block only through its Liberty view needs no SDC of the block.
+
+The writer stops on any warning while it reads the project's SDC, because
+``write_sdc`` leaves out whatever a failed command named.
+
+Read-back
+---------
+
+For each block, mode and corner, ``sta`` reads the cells' Liberty of the
+corner, the hand-off timing views of the tiles (for the top), the
+hand-off netlist without physical cells, the SPEF and the hand-off SDC in
+a fresh session. The read-back fails on any of these:
+
+* a warning or error in reading the Liberty, netlist, SPEF or SDC, such as
+  an object not found or a command not understood;
+* a finding of ``check_setup`` (unclocked registers, missing port delays,
+  unconstrained endpoints, loops), except pins that the mode's case
+  analysis holds constant and inputs bounded by ``set_max_delay`` (the
+  asynchronous resets ``rst_n`` and ``ring_rst_n``);
+* a net with a load but no parasitics.
+
+Note that the platform's flip-flop Liberty puts a ``when`` condition on
+the clock gates' ``CLK`` to ``GCLK`` arc, and OpenSTA then passes no clock
+through a gate whose ``SE`` is held at 1. With the stock files, shift mode
+leaves 3,041 endpoints of the tile untimed. The read-back reads copies of
+the three flip-flop libraries without that condition, as sign-off does,
+and you must do the same to time shift mode in an OpenSTA-based timer.
+
+Results
+-------
+
+On the layouts of runs ``route-4`` (tile) and ``top-route-9`` (top), the
+read-back passed in all 12 sessions, and its slack equals sign-off's
+within 1.4 ps. Port paths account for the differences, because sign-off
+chooses its reference register at each corner on its own. The flow's
+final reports come from the router's own timer on its own extraction, and
+give the tile 23 ps less setup slack at SS. The extraction accounts for
+10 ps of that, since the read-back gives +30.2 ps with
+``build/tile/final.spef`` in place of the hand-off SPEF.
+
+========= ====== ====== ===================== ===================== =====================
+Block     Mode   Corner Read-back setup, hold Sign-off setup, hold  Flow final setup, hold
+                        (ps)                  (ps)                  (ps)
+========= ====== ====== ===================== ===================== =====================
+topo_tile func   SS     +40.1, +20.4          +40.1, +20.9          +16.9, +21.5
+topo_tile func   TT     +187.6, +14.2         +186.4, +12.8
+topo_tile func   FF     +233.0, +5.8          +232.2, +4.4          +227.6, +7.9
+topo_tile shift  SS     +357.9, +20.4         +357.9, +20.9
+topo_tile shift  TT     +555.1, +14.2         +555.1, +12.8
+topo_tile shift  FF     +665.3, +5.8          +665.3, +4.4
+topo_top  func   SS     +86.4, +37.7          +86.4, +37.7          +83.5, +34.7
+topo_top  func   TT     +226.6, +23.9         +225.8, +23.9
+topo_top  func   FF     +270.2, +15.8         +270.8, +15.8         +248.0, +12.7
+topo_top  shift  SS     +195.3, +37.7         +195.3, +37.7
+topo_top  shift  TT     +419.4, +23.9         +419.4, +23.9
+topo_top  shift  FF     +542.3, +15.8         +542.3, +15.8
+========= ====== ====== ===================== ===================== =====================
+
+No TNS is negative in any session. The sign-off figures are those of the
+recorded runs in ``runs/signoff.csv`` and their reports, and the flow's are
+``BUILD/reports/final.summary.rpt``.
+
+Manifest
+--------
+
+``MANIFEST`` begins with two comment lines, the target that wrote it and
+the commit of the checkout as ``git describe --always --dirty`` gives it,
+followed by one ``sha256sum`` line for each file of the hand-off::
+
+    # Photinia-TOPO hand-off, written by make handoff-files
+    # commit 52b3704-dirty
+    2d60d9a56e0a07172cabf901455abac5d0fe6b34a4d0cfa3ec6d7110b261eb51  topo_tile.gds
+
+A ``-dirty`` suffix means that the checkout held uncommitted changes. A
+manifest written by ``make handoff`` vouches that every stage was up to
+date with that commit. One written by ``make handoff-files`` only records
+the commit, since the layouts were taken as they stood. The manifest is
+written last and removed first, so a hand-off that failed has none. You
+check a received hand-off in its folder with::
+
+    grep -v '^#' MANIFEST | sha256sum -c
