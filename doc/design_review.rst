@@ -133,3 +133,56 @@ Second review
      - Counters are copied in the first cycle in which none changes, and the
        handshake has a time-out.
      - ``top:events`` (a snapshot after the events stop)
+
+Closure review
+--------------
+
+The signed-off layouts were reviewed before hand-off by reading their
+repair cells, own checks and timing against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The top passed sign-off with about 26,000 repair buffers against
+       20,711 synthesized cells, 10,348 of them for hold.
+     - medium
+     - Hold misses are reported by interface before repair. The scan chains
+       are reordered by clock leaf after the tree, hold is padded by 5 ps
+       ahead of routing, the delay cells are freed for hold repair, the
+       router's crosstalk cures are off, and each broadcast group's copy
+       registers sit beside their tiles. About 8,900 repair cells remain,
+       most of them for the input ports' hold, which the port budget and
+       the derates set.
+     - ``runs/top-buffers.rst`` and the clean-checkout run ``runs/signoff-1.rst``
+   * - C2
+     - The floorplan, slice and Vt checks ran on the placed database only,
+       so a layout that drifted after placement still passed.
+     - medium
+     - ``make signoff`` runs them on the final DEF and netlist of each level
+       and fails when one fails. Each has a final-layout bad input.
+     - ``make final-checks``; ``make test-checks``
+   * - C3
+     - The hold repair on extracted wires ran inside the route stage, on
+       wires that the timer had not read back, and its changes were not
+       recorded.
+     - medium
+     - The ``eco`` stage of each level reads the route stage's parasitics,
+       repairs hold, reroutes only the nets whose pins changed or moved, and
+       writes what it changed.
+     - ``build/LEVEL/reports/9_eco.changes.rpt``, quoted in ``runs/signoff-1.rst``
+   * - C4
+     - The tile's routed utilization is 62.5% of the core against the 58%
+       of the requirements. The outline was frozen at RTL freeze from the
+       placed cell area at 58%, and the clock tree, hold and repair cells
+       add 4.5 points. The locked die area (at most 5,260 µm²) leaves no
+       room to reach 58% without 5.7% less cell area.
+     - low
+     - Open. It is listed in ``signoff/pending`` with its figure.
+     - ``make final-checks`` (fails on it)

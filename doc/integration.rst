@@ -1,77 +1,457 @@
-Integration notes
+Integration guide
 =================
 
-``topo_top`` is delivered as a hardened block with its tiles inside. You
-connect the object bus from the deserializers on its west edge, take the
-decision and the readout record from its east edge, and reach the ring
-master, the resets and the test ports on its north edge. The interface
-specification gives every port, register and rule, and the plan gives the
-floorplan and budgets.
+``topo_top`` is the multi-object topological correlator of the global
+trigger processor, delivered as one hardened ASAP7 block with its 16 tiles
+(``topo_tile``) placed inside. It takes one event of six objects and MET
+from the deserializers on its west edge and drives a 16-bit decision and a
+512-bit readout record from its east edge, 64 ``clk`` cycles after the
+event. A host configures it over a byte-wide ring, whose ports are on the
+north edge with the ring clock and reset and the scan ports. The interface
+specification
+(``doc/interface.rst``) is normative for ports, formats, registers and
+behaviour, and this guide gives what you need to place, power, clock and
+test the block.
 
-Views
+Layout figures come from ``signoff-1``, the run from a clean checkout at
+commit 52b3704 that rebuilt and checked both levels
+(``runs/signoff-1.rst``), unless a figure names another run.
+
+Outline and orientation
+-----------------------
+
+Both levels are rectangular blocks with their origin at the lower left
+corner, built and signed off in R0. The edges below refer to R0.
+
+============ ===================== ============ ==================================
+Block        Outline               Core margin  Notes
+============ ===================== ============ ==================================
+topo_top     258.228 × 500.580 µm  2.16 µm      129,264 µm², 16 tiles inside
+topo_tile    102.06 × 51.03 µm     1.08 µm      2:1 aspect, 58.1% sized
+                                                utilization
+============ ===================== ============ ==================================
+
+============ ======================================= =============================================
+Top edge     Faces                                   Ports
+============ ======================================= =============================================
+west         the deserializers                       ``clk``, ``rst_n``, ``obj_valid``,
+                                                     ``obj_data[391:0]``
+east         the logic that takes the decision and   ``decision_valid``, ``decision[15:0]``,
+             the readout record                      ``readout_valid``, ``readout[511:0]``
+north        the host ring, the reset and clock      ``ring_clk``, ``ring_rst_n``, ``ring_cmd_*``,
+             sources of the ring, and test           ``ring_rsp_*``, ``scan_en``, ``scan_in[15:0]``,
+                                                     ``scan_out[15:0]``
+south        no signal pins                          none
+============ ======================================= =============================================
+
+Inside the top the tiles stand in two columns of eight, all in R0, in ring
+order. Tiles 0 to 7 run down column 0 and tiles 8 to 15 up column 1, so
+tile 0 is at the north-west corner of the array and tile 15 at the
+north-east corner. The strips around the array hold the logic of the top
+(west 20.034 µm, east 20.034 µm, north 20.25 µm).
+
+================ ============== ==========================================
+Tile placement   Value          Notes
+================ ============== ==========================================
+column 0 x       22.194 µm      tiles 0 to 7, tile 0 at the top
+column 1 x       133.974 µm     tiles 8 to 15, tile 8 at the bottom
+lowest row y     2.304 µm       on the 0.192 µm grid of the M4 and M6 tracks
+row pitch        60.672 µm      9.642 µm channels between tile rows
+column channel   9.72 µm        between the two columns
+================ ============== ==========================================
+
+Pins
+----
+
+The signal pins of the top sit on the die edge named above, on the
+routing tracks of their layers. The west and east pins use the horizontal
+layers M4 and M6 and the north pins the vertical layers M5 and M7. Pins on
+one layer are at least 0.144 µm apart, which is three tracks on M4 and M5.
+On M6 and M7 the closest pins are 0.192 µm apart, also three tracks. No pin
+lies within 2 µm of a corner.
+
+===== ====== ====================== ========================= ==================================
+Edge  Pins   Layers                 Span along the edge       Pin shape (µm)
+===== ====== ====================== ========================= ==================================
+west  395    M4 229, M6 166         y = 206.652 to 362.748    M4 0.084 × 0.024, M6 0.069 × 0.032
+east  530    M4 321, M6 209         y = 7.632 to 438.348      as on the west edge
+north 53     M5 29, M7 24           x = 21.612 to 240.636     M5 0.024 × 0.084, M7 0.032 × 0.069
+===== ====== ====================== ========================= ==================================
+
+The pins are not in bit order. The pin placer ordered them along each edge
+to shorten the wires to the registers inside, so ``obj_data`` and
+``readout`` bits are interleaved. Take the positions from the block's
+LEF, and let your router or pin assignment follow it rather than a bus
+order. For example, ``clk`` is on M6 at y = 310.992 µm on the west edge,
+and ``ring_clk`` on M7 at x = 230.352 µm on the north edge.
+
+The tile has its inputs, clocks, resets and scan inputs on the west edge
+(238 pins, M4 138 and M6 100, y = 2.028 to 48.972 µm) and its results, ring
+output and scan outputs on the east edge (58 pins, M4 31 and M6 27,
+y = 4.368 to 45.372 µm). Its pins are not in bit order either.
+
+Keep-outs and routing layers
+----------------------------
+
+The top's LEF obstructs M1 to M9 over the whole outline. You must not
+route over the block on any of these layers, and you connect to it only at
+its signal pins and at its M9 supply straps. The LEF leaves the layers
+above M9 free for your bump connection.
+
+Inside the block these keep-outs apply, which matter if you rebuild the
+top:
+
+=================================== =========================================================
+Keep-out                            Rule
+=================================== =========================================================
+placement halo around each tile     0.594 µm (11 sites), no standard cell
+grid halo around each tile          0.5 µm, for the M7 straps over the tile
+row channels and column channel     soft placement blockage only, so cells of the top may
+                                    stand there
+tile routing                        the tile blocks M1 to M6, so the top crosses a tile on
+                                    M7 (signals and clock trunks) and on its M8 and M9 grid
+top signal routing                  M2 to M7, clock nets on M4 to M7
+=================================== =========================================================
+
+The halo is 11 sites rather than 10 because at 0.54 µm the end caps of the
+column channel rows sit exactly on the keep-out edge, which the floorplan
+check reads as inside.
+
+The channels are not free of logic. The 412 copy registers of broadcast
+groups 2 and 3 are fixed in the column channel, in a block 8 µm wide
+beside the column-1 tiles that they feed, and those of groups 0 and 1
+stand in the west strip beside column 0. Placement and repair put about
+3,300 more cells in the channels. Most are inverters and buffers, but 81
+are registers and 5 are clock gates.
+
+Power
 -----
 
-``make handoff`` builds the views of both levels into ``build/handoff``:
+Neither level has power switches. VDD and VSS reach the top as M9 straps,
+which are its supply pins, and the tiles as their M6 straps.
 
-================================ ===================================================
-View                             Use
-================================ ===================================================
-``topo_top.gds``                 layout, with the tiles' GDS merged
-``topo_top.lef``                 abstract for the chip's floorplan
-``topo_top_ss.lib``, ``_ff``,    timing at SS, TT and FF, one file for each corner,
-``_tt``                          each written in a session of its own
-``topo_top.v``                   final netlist, with scan
-``topo_top.spef``                parasitics as extracted by the flow (ASAP7 has one
-                                 set of RC rules for every corner)
-``constraints/``                 the constraints of both levels by mode (``func``,
-                                 ``shift``), which source each other from this folder
-================================ ===================================================
+======= ========= ============== ============== ============== =======================================
+Level   Layer     Width (µm)     Spacing (µm)   Pitch (µm)     Use
+======= ========= ============== ============== ============== =======================================
+tile    M1, M2    0.018                         0.54           rails on the cell rows
+tile    M5        0.12           0.072          5.4            vertical straps
+tile    M6        0.288          0.096          5.4            horizontal straps, 9 pins per rail
+top     M1, M2    0.018                         0.54           rails in the strips and channels
+top     M5        0.12           0.072          10.8           straps in the strips and channels
+top     M7        0.544          0.2            5.4            over each tile, joining its M6 to M8
+top     M8        1.6            1.0            12.5           over the whole die
+top     M9        1.6            1.0            12.5           over the whole die, the supply pins
+======= ========= ============== ============== ============== =======================================
 
-The tile's views (``topo_tile.*``) are built beside them, for flat timing
-across the hierarchy. The timing views are written without driving cells on
-the ports, because a driving cell would count into every arc.
+The M9 supply pins are vertical straps running from y = 2.151 µm to
+498.429 µm, 20 for VDD and 21 for VSS. The VDD straps are centred at
+x = 6.76 + 12.5 k µm for k = 0 to 19, and the VSS straps at
+x = 4.16 + 12.5 k µm for k = 0 to 20.
+
+The static IR-drop analysis took its supply at the bump pattern below.
+Place your bumps on this pattern, or rerun the analysis with yours. Each
+rail has 16 µm square pads on a 50 µm pitch, and the VSS pads are
+staggered against the VDD pads. A pad lies over two M9 straps of its rail
+and feeds each of them at three points 6 µm apart. ``scripts/top_bumps.py``
+derives the points from the floorplan and holds ``power.sources`` in
+``signoff/topo_top.toml`` to them.
+
+====== =============== ======================= ======================== =============
+Rail   Pads            Pad centre x (µm)       Pad centre y (µm)        Feed points
+====== =============== ======================= ======================== =============
+VDD    50 (5 × 10)     13.01 + 50 i            10.151 + 50 j            300
+VSS    50 (5 × 10)     35.41 + 50 i            35.151 + 50 j            300
+====== =============== ======================= ======================== =============
+
+Here i runs from 0 to 4 and j from 0 to 9. The VSS pads sit 22.4 µm east
+and 25 µm north of the VDD pads, half the pitch in y and moved onto the VSS
+straps in x.
+
+The static IR-drop limit of 3% per rail is shared as 2% in the top and 1%
+in the tiles, because the drops of the two levels add. The drop of the
+chip up to the bumps is outside this budget.
+
+====== ============================== =============================== ======================
+Rail   Top (``signoff-1``, limit 2%)  Tile (``signoff-1``, limit 1%)  Sum (limit 3%)
+====== ============================== =============================== ======================
+VDD    0.93% (6.52 mV)                0.41% (2.88 mV)                 1.34%
+VSS    0.70% (4.91 mV)                0.38% (2.63 mV)                 1.08%
+====== ============================== =============================== ======================
 
 Clocks
 ------
 
-``clk`` must run at 941 ps or slower and ``ring_clk`` at 10 ns or slower.
-The two are asynchronous. The commit and snapshot handshakes rely on
-``clk`` being much faster than ``ring_clk``: after it withdraws a request,
-the ring master waits four ``ring_clk`` cycles before it trusts the
-synchronized status from ``clk``, and a tagged event completes its copies
-within 64 ``clk`` cycles, well before the earliest shadow write that can
-follow a ring reset. Do not run ``ring_clk`` faster than a quarter of
-``clk``.
+The block has two clocks, and each port is synchronous to one of them as
+the interface specification gives. ``clk`` and ``ring_clk`` are
+asynchronous to each other, and you need no phase relation between them.
+Each crossing inside passes a synchronizer or carries data held still by a
+synchronized handshake, and the constraints bound the crossing paths to one
+``clk`` period. The testbench verified the handshakes with the periods of
+the table below only, and the nine-cycle bound after a ring reset in the
+interface specification counts on ``clk`` being much the faster clock. Do
+not run ``ring_clk`` faster than 100 MHz.
 
-In scan shift both clocks run at 100 MHz with ``scan_en`` high.
+========== ========================== ================ ================
+Clock      Variable                   func (ps)        shift (ps)
+========== ========================== ================ ================
+clk        ``clk_period``             941              10,000
+ring_clk   ``ring_clk_period``        10,000           10,000
+========== ========================== ================ ================
+
+Both modes carry 28 ps of setup and 8 ps of hold uncertainty and 5%
+early and late derates on cells and nets.
+
+The clock trees of the top are built from its ``clk`` and ``ring_clk``
+pins, and the tree of ``clk`` was balanced against the tiles' insertion
+delay from their timing views. The table gives the insertion delay from
+each clock pin as measured on the routed layout of ``signoff-1``. The
+mean arrival is that of the rising edge at the registers of the top
+itself, as sign-off computed it. The earliest and latest sinks include
+the tiles' internal insertion delay and take the early and late derates,
+so their spread is wider than the skew.
+``build/top/reports/final.latency.rpt`` prints the SS maximum and the FF
+minimum of this table side by side.
+
+========== ======= ========================== ===============================
+Clock      Corner  Mean arrival (ps)          Earliest to latest sink (ps)
+========== ======= ========================== ===============================
+clk        SS      435.8                      384.7 to 499.1
+clk        TT      328.2
+clk        FF      267.5                      234.2 to 299.3
+ring_clk   SS      458.3                      392.6 to 485.1
+ring_clk   TT      349.2
+ring_clk   FF      287.1                      246.6 to 303.3
+========== ======= ========================== ===============================
+
+In the same run the skew of ``clk`` at the top was 51.6 ps at SS, 35.4 ps
+at TT and 27.1 ps at FF, and the skew between the registers at the ports
+was 27.4 ps at SS, 18.1 ps at TT and 12.2 ps at FF. The worst clock pin
+slew was 26.0 ps at TT.
+Inside the tile the mean arrival of ``clk`` is 157.8 ps at SS, and its skew
+is 14.4 ps at SS, 10.2 ps at TT and 9.1 ps at FF.
+
+Port budgets
+~~~~~~~~~~~~
+
+A port budget is an input or output delay against the mean arrival of
+its clock at the block's registers (``at_mean_arrival`` from
+``/opt/signoff/sdc.tcl``, which the constraints source), not against the
+edge at the clock pin. You must therefore clock the registers that talk to
+the block so that their edge arrives with the block's mean arrival, which
+means balancing your tree against the insertion delay above. An input delay
+is the part of the period that your side spends before the pin, and an
+output delay the part it needs after the pin. The minimum delays are 0, so
+your side must give hold at zero external delay.
+
+=================== ================================ ========== =========================== =========== ===========
+Interface           Ports                            Clock      Variable                    func (ps)   shift (ps)
+=================== ================================ ========== =========================== =========== ===========
+objects             ``obj_valid``, ``obj_data``      clk        ``object_input_delay``      376         5,000
+decision            ``decision_valid``,              clk        ``decision_output_delay``   470         5,000
+                    ``decision``
+readout             ``readout_valid``, ``readout``   clk        ``readout_output_delay``    424         5,000
+host commands       ``ring_cmd_valid``,              ring_clk   fixed in                    5,000       5,000
+                    ``ring_cmd_data``                           ``topo_top_ports.sdc``
+host responses      ``ring_rsp_valid``,              ring_clk   fixed in                    5,000       5,000
+                    ``ring_rsp_data``                           ``topo_top_ports.sdc``
+scan in, 0 to 13    ``scan_in[13:0]``                clk        ``scan_main_input_delay``   376         5,000
+scan out, 0 to 13   ``scan_out[13:0]``               clk        ``scan_main_output_delay``  470         5,000
+scan, 14 and 15     ``scan_in[15:14]``,              ring_clk   fixed in                    5,000       5,000
+                    ``scan_out[15:14]``                         ``topo_scan_ports.sdc``
+resets              ``rst_n``, ``ring_rst_n``        none       ``set_max_delay``           941         941
+=================== ================================ ========== =========================== =========== ===========
+
+The resets are asynchronous. Their assertion is bounded to 941 ps from the
+pin to the synchronizers, and they have no hold check. The top was closed
+with a ``BUFx2_ASAP7_75t_R`` driving each input and a load of 10 fF on
+each output.
+
+The tile's ports were budgeted from the top's floorplan. You need these
+only if you time the tile's views by themselves.
+
+=============== ===================================== ========== ======================== =========== ===========
+Interface       Ports                                 Clock      Variable                 func (ps)   shift (ps)
+=============== ===================================== ========== ======================== =========== ===========
+main inputs     ``rst_n``, ``obj_valid``,             clk        ``main_input_delay``     518         5,000
+                ``obj_data``, ``cfg_apply``
+main outputs    ``res_valid``, ``res_cond``,          clk        ``main_output_delay``    518         5,000
+                ``res_mass``
+ring            ``ring_rst_n``, ``ring_in_*``,        ring_clk   fixed                    5,000       5,000
+                ``ring_out_*``
+scan, 0 to 13   ``scan_in``, ``scan_out``             clk        ``scan_main_*_delay``    518         5,000
+scan, 14, 15    ``scan_in``, ``scan_out``             ring_clk   fixed                    5,000       5,000
+=============== ===================================== ========== ======================== =========== ===========
 
 Resets
 ------
 
-``rst_n`` and ``ring_rst_n`` are asynchronous, active low, and must be held
-for at least two cycles of their own running clock. Each is synchronized
-inside the block, so you may release them at any time. A main reset ends
-any commit in progress with an error response, and the host must then
-commit again.
+``rst_n`` belongs to ``clk`` and ``ring_rst_n`` to ``ring_clk``. Both are
+active low and asserted asynchronously into a two-stage synchronizer, and
+both are released through it and a two-stage registered tree. A reset of
+one domain leaves the other running. No reset touches the shadow
+registers, whose value after power-up is unknown.
 
-Configuration
--------------
+=============== ============================ ======================================================
+Reset           Minimum length               After release
+=============== ============================ ======================================================
+``rst_n``       2 ``clk`` cycles             the first event can be accepted in cycle 4, counting
+                                             the first edge that samples ``rst_n`` high as cycle 0
+``ring_rst_n``  2 ``ring_clk`` cycles        the first command may start in the second
+                                             ``ring_clk`` cycle after the release
+=============== ============================ ======================================================
 
-The host sends one command at a time and waits for its response before it
-sends the next. A typical configuration is:
+Both clocks must run while a reset is held. At power-up you assert both
+resets, hold them for their minimum lengths, and release them in either
+order. Then write all the shadow registers, commit, and start the events.
+Release ``rst_n`` before you commit, because a main reset during a commit
+cancels it with a time-out. Events in cycles 0 to 3 after the release are
+ignored without being counted as dropped.
 
-1. Write the tiles' shadow registers (or broadcast one value to all tiles)
-   and the top's shadow registers, one command at a time.
-2. Send commit, and wait for its response. A done response means that every
-   tile and the top switched with one event. An error with time-out means
-   that no event came within 512 ``ring_clk`` cycles, or that a main reset
-   intervened, and the configuration must be committed again.
-3. Send snapshot, then read the rate counters and the dropped-event counter.
+A main reset drops the events in flight and clears the active
+configurations, the prescaler counts and the rate counters. A ring reset
+ends the command in progress without a response and loses the packets on
+the ring. The section "Resets" of the interface specification gives the
+exact cycles.
 
-Events
-------
+Configuring through the ring
+----------------------------
+
+The host sends eight-byte commands on ``ring_cmd_valid`` and
+``ring_cmd_data``, one byte per ``ring_clk`` cycle, and receives one
+eight-byte response for each on ``ring_rsp_valid`` and ``ring_rsp_data``.
+Byte 0 is the target (a tile from 0x00 to 0x0F, or 0x80 for the top), byte
+1 the op (write, read, broadcast write, commit or snapshot) and byte 7 the
+status. The section "Host commands" of the interface specification gives
+the layout in full.
+
+The master holds one command at a time. Send the next command only after
+the response to the last one has ended. A command whose first byte arrives
+while another is outstanding is not executed. It is answered with busy
+after the outstanding response, and a third command in that time is dropped
+without a response.
+
+======= ===========================================================================
+Status  Meaning
+======= ===========================================================================
+0x01    done
+0x02    refused by the master (bad target, unknown op, unknown or read-only top
+        address), answered at once
+0x03    executed by a tile, which found the address or op unknown
+0x04    busy, not executed
+0x0A    error and time-out
+======= ===========================================================================
+
+A write or read to a tile travels round the ring as a packet. If it has not
+returned 64 ``ring_clk`` cycles after its first byte left, the master
+answers with 0x0A and discards a late return. Reads and writes of the top's
+registers are answered at once.
+
+A new configuration takes effect with a commit. You write the shadows of
+the tiles and of the top, then send commit (op 0x04). The next accepted
+event carries the apply to all tiles and to the top, so one event switches
+the whole block, and the master answers done when that event's decision
+has left. Until then any command is answered with busy. If the commit has
+not completed 512 ``ring_clk`` cycles after the request, for example
+because no event came, the master withdraws the request and answers 0x0A, and the configuration may or may not have taken effect, so
+you must commit again. A snapshot (op 0x05) copies the rate counters and
+the dropped-event counter for reading in the same way, with a
+512-cycle time-out of its own.
+
+A command cut short by ``ring_cmd_valid`` falling, a dropped third command
+and a command ended by a ring reset get no response, so your host needs a
+time-out for them. The sections "Commit" and "Requests that meet" of the
+interface specification give the remaining cases.
 
 Events must be at least 24 ``clk`` cycles apart. The block drops a closer
-event and counts it, so a deserializer that bunches events loses them
-rather than corrupting a tile. Every accepted event gives exactly one
-decision and readout record, 64 cycles after its ``obj_valid``.
+event, counts it in the dropped-event counter and gives no decision for
+it.
+
+Scan
+----
+
+Both levels have 16 scan chains, each within one clock domain. Chains 0 to
+13 are on ``clk`` and chains 14 and 15 on ``ring_clk``. Chain *j* enters
+tile 0 straight from ``scan_in[j]``, passes chain *j* of each tile in ring
+order from tile 0 to tile 15, and then passes the registers of the top in
+its domain to ``scan_out[j]``. The reset synchronizers are the only
+registers outside the chains.
+
+The lengths were traced on the routed netlists and shifted through each
+chain by ``make own-checks`` (``signoff-1``):
+
+========== ========== ============ ================== =================
+Chains     Clock      Tile flops   Flops of the top   Top chain length
+========== ========== ============ ================== =================
+0 to 12    clk        274          413                4,797
+13         clk        261          413                4,589
+14         ring_clk   267          438                4,710
+15         ring_clk   266          438                4,694
+========== ========== ============ ================== =================
+
+The top holds 76,354 scan flops in all, 6,658 of them outside the tiles,
+and the shortest chain is 4.3% shorter than the longest. On the routed
+top, chains 0 to 13 return the shifted data inverted and chains 14 and 15
+do not, so take the polarity from the netlist.
+
+Shift runs at 100 MHz on both clocks (``clk_period`` and
+``ring_clk_period`` of 10,000 ps) with ``scan_en`` high. The scan inputs
+and outputs have 5,000 ps budgets against the clock of their chain, as in
+the table of port budgets. Neither mode times ``scan_en`` itself, because
+the functional constraints hold it at 0 and the shift constraints at 1, so
+change ``scan_en`` only while both clocks are stopped. The shift check held
+``rst_n`` and ``ring_rst_n`` high, and you should hold them high during
+shift too.
+
+Views
+-----
+
+``make handoff`` builds the views of both levels into ``build/handoff``,
+with the constraints of both levels by mode. The document "Hand-off views"
+(``doc/handoff.rst``) lists each file and its use.
+
+Rebuilding the block
+--------------------
+
+You run the targets from the project root. A stage runs again only when
+the content of its inputs changes, and ``build/`` may be a link to a cache
+folder.
+
+======================== ===================================================================
+Command                  Result
+======================== ===================================================================
+``make place-tile``      the tile through detailed placement, with the floorplan and slice
+                         checks
+``make gds-tile``        the routed tile, its GDS and its timing views
+``make signoff-tile``    the tile's whole sign-off
+``make place-top``       the top through detailed placement
+``make gds-top``         the routed top with the tiles' GDS merged
+``make signoff-top``     the top's whole sign-off, with the bump points
+``make own-checks``      scan shift and four-state reset checks of both levels
+``make handoff``         the views of both levels in ``build/handoff``
+``make signoff``         both levels from a clean checkout, their sign-off and the scan
+                         and reset checks
+======================== ===================================================================
+
+The tools behind each step are named in ``tools/README.rst``, and the
+stages are described in ``flow/README.rst``.
+
+Slice placement
+~~~~~~~~~~~~~~~
+
+``flow/topo_tile/slices.tcl`` fixes the registers of the pair engine, the
+matrix and the sum engine at bit-ordered sites, and the ring node and
+shadow registers along the tile's north edge, before the rest of the tile
+is placed around them. It is stage 4 of the tile, the ``slices`` target of
+``flow/level.mk``, and ``make place-tile`` runs it before repair and then
+checks the result. To run the flow up to the slices alone, use::
+
+    make -f flow/level.mk LEVEL=topo_tile \
+      RTL_FILES="$(python3 scripts/design_files.py designs/topo_tile.json)" slices
+
+Its settings stand in ``flow/topo_tile/config.mk`` (``SLICE_UNITS``,
+``UNIT_ORDER``, ``SLICE_MAX_BITS``, ``SLICE_LANE_BITS``, ``NORTH_UNITS`` and
+``NORTH_FROM``). The script writes the scripted sites to
+``build/tile/reports/slice_sites.csv``, and ``scripts/check_slices.py``
+fails unless at least 95% of the sliced registers lie within 2 µm of their
+sites with the bit order intact. A change of the slices changes the tile,
+so you must rebuild the tile's views, the top and both sign-offs after it.

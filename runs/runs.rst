@@ -92,6 +92,67 @@ give the causes and fixes.
      - 0 (deck: 0)
      - die 258.23 × 500.58 µm, 129,264 µm²; SIGNOFF PASS
 
+   * - ``top-buffers-A``
+     - 053cc83
+     - top
+     - global route
+     - +14.4
+     - 0
+     - +6.2
+     - –
+     -
+     - 6,086 hold and 17,707 setup cells
+   * - ``top-buffers-B``
+     - 053cc83
+     - top
+     - global route
+     - +46.5
+     - 0
+     - +10.1
+     - 2 edges
+     -
+     - 4,227 hold and 6,218 setup cells
+   * - ``top-buffers-C``
+     - 053cc83
+     - top
+     - routed, eco
+     - +53.6
+     - 0
+     - +12.5
+     - 1 edge
+     - 0
+     - 29,949 logic cells
+   * - ``signoff-1``, attempt 1
+     - 96d3056
+     - tile, top
+     - clean-checkout sign-off
+     - tile +40.1, top –
+     - 0
+     - tile +9.7
+     -
+     - 0 (deck: 0)
+     - tile SIGNOFF PASS; top FAIL (electrical)
+   * - ``signoff-1``, attempt 2
+     - 52b3704
+     - tile
+     - clean-checkout sign-off
+     - +40.1 (sign-off)
+     - 0
+     - +9.7 (sign-off)
+     - 0
+     - 0 (deck: 0)
+     - 3,038 µm², 17,906 cells, 62.6%; SIGNOFF PASS
+   * - ``signoff-1``, attempt 2
+     - 52b3704
+     - top
+     - clean-checkout sign-off
+     - +71.4 (sign-off)
+     - 0
+     - +10.8 (sign-off)
+     - 2 edges
+     - 0 (deck: 0)
+     - 30,829 logic cells, 4,467 µm²; record renewed, SIGNOFF PASS
+
 Records
 -------
 
@@ -102,5 +163,9 @@ Records
 * ``runs/tile-route.rst``: the tile's back end, runs 1 to 4, and its
   sign-off.
 * ``runs/top-route.rst``: the top's back end, runs 1 to 9, and its
-  sign-off, with the routed top in ``runs/topo_top.png``.
+  sign-off.
+* ``runs/top-buffers.rst``: the causes of the top's repair cells, and runs
+  A to C that cut them.
+* ``runs/signoff-1.rst``: the clean-checkout sign-off, its two attempts,
+  worst paths and own checks, and the release runs.
 * ``runs/bench-top-1.rst``: the commit race that the top testbench found.
