@@ -138,16 +138,16 @@ analysis, exceptions, drivers and loads as the project's. Every helper
 call is resolved to a fixed reference pin, so each port delay counts from
 that register's clock arrival, which your timer computes at every corner.
 The pin is chosen once for SS, TT and FF together, and its arrival is
-within 0.5 ps of the mean at each:
+within 0.5 ps of the mean at each (run ``signoff-1``):
 
 ========= ========== ====================================================== ======= ======= =======
 Block     Clock      Reference pin                                          SS (ps) TT (ps) FF (ps)
 ========= ========== ====================================================== ======= ======= =======
 topo_tile clk        ``u_event_buffer.input_data[45]$_DFF_P_/CLK``          −0.3    +0.1    +0.3
 topo_tile ring_clk   ``u_ring_node.g_window[3].low[0]$_DFF_P_/CLK``         +0.1    +0.1    +0.1
-topo_top  clk        ``u_result.mask_active[88]$_SDFF_PP0_/CLK``            +0.2    0.0     −0.5
-topo_top  ring_clk   ``u_ring_master.u_registers.g_prescale[0]``            +0.3    −0.1    −0.2
-                     ``.factor[22]$_DFF_P_/CLK``
+topo_top  clk        ``u_result.count[88]$_SDFF_PP0_/CLK``                  −0.2    +0.1    +0.1
+topo_top  ring_clk   ``u_ring_master.u_registers.g_prescale[0]``            0.0     −0.1    −0.2
+                     ``.factor[21]$_DFF_P_/CLK``
 ========= ========== ====================================================== ======= ======= =======
 
 The other differences from the project's SDC are of form only:
@@ -194,35 +194,36 @@ and you must do the same to time shift mode in an OpenSTA-based timer.
 Results
 -------
 
-On the layouts of runs ``route-4`` (tile) and ``top-route-9`` (top), the
-read-back passed in all 12 sessions, and its slack equals sign-off's
-within 1.4 ps. Port paths account for the differences, because sign-off
-chooses its reference register at each corner on its own. The flow's
-final reports come from the router's own timer on its own extraction, and
-give the tile 23 ps less setup slack at SS. The extraction accounts for
-10 ps of that, since the read-back gives +30.2 ps with
-``build/tile/final.spef`` in place of the hand-off SPEF.
+On the layouts of run ``signoff-1`` (commit 52b3704), written by
+``make handoff`` at commit a56abec, the read-back passed in all 12
+sessions, and its slack equals sign-off's within 0.6 ps. Port paths
+account for the differences, because sign-off chooses its reference
+register at each corner on its own. The flow's final reports come from the
+router's own timer on its own extraction, and give the tile 23 ps less
+setup slack at SS. The extraction accounts for about 10 ps of that, since
+the read-back gave +30.2 ps with the router's SPEF of run ``route-4`` in
+place of the hand-off SPEF.
 
 ========= ====== ====== ===================== ===================== =====================
 Block     Mode   Corner Read-back setup, hold Sign-off setup, hold  Flow final setup, hold
                         (ps)                  (ps)                  (ps)
 ========= ====== ====== ===================== ===================== =====================
-topo_tile func   SS     +40.1, +20.4          +40.1, +20.9          +16.9, +21.5
-topo_tile func   TT     +187.6, +14.2         +186.4, +12.8
-topo_tile func   FF     +233.0, +5.8          +232.2, +4.4          +227.6, +7.9
-topo_tile shift  SS     +357.9, +20.4         +357.9, +20.9
-topo_tile shift  TT     +555.1, +14.2         +555.1, +12.8
-topo_tile shift  FF     +665.3, +5.8          +665.3, +4.4
-topo_top  func   SS     +86.4, +37.7          +86.4, +37.7          +83.5, +34.7
-topo_top  func   TT     +226.6, +23.9         +225.8, +23.9
-topo_top  func   FF     +270.2, +15.8         +270.8, +15.8         +248.0, +12.7
-topo_top  shift  SS     +195.3, +37.7         +195.3, +37.7
-topo_top  shift  TT     +419.4, +23.9         +419.4, +23.9
-topo_top  shift  FF     +542.3, +15.8         +542.3, +15.8
+topo_tile func   SS     +40.1, +27.8          +40.1, +27.8          +16.9, +27.6
+topo_tile func   TT     +187.6, +18.2         +187.0, +18.2
+topo_tile func   FF     +233.0, +9.9          +233.4, +9.7          +227.6, +10.7
+topo_tile shift  SS     +357.1, +27.8         +357.1, +27.8
+topo_tile shift  TT     +554.6, +18.2         +554.6, +18.2
+topo_tile shift  FF     +664.9, +9.9          +664.9, +9.7
+topo_top  func   SS     +71.4, +32.5          +71.4, +32.5          +64.5, +33.1
+topo_top  func   TT     +263.8, +18.7         +263.7, +18.7
+topo_top  func   FF     +293.4, +10.8         +293.8, +10.8         +272.0, +10.9
+topo_top  shift  SS     +227.9, +32.5         +227.9, +32.5
+topo_top  shift  TT     +461.4, +18.7         +461.4, +18.7
+topo_top  shift  FF     +591.5, +10.8         +591.5, +10.8
 ========= ====== ====== ===================== ===================== =====================
 
 No TNS is negative in any session. The sign-off figures are those of the
-recorded runs in ``runs/signoff.csv`` and their reports, and the flow's are
+sign-off reports of run ``signoff-1``, and the flow's are
 ``BUILD/reports/final.summary.rpt``.
 
 Manifest
@@ -232,9 +233,9 @@ Manifest
 the commit of the checkout as ``git describe --always --dirty`` gives it,
 followed by one ``sha256sum`` line for each file of the hand-off::
 
-    # Photinia-TOPO hand-off, written by make handoff-files
-    # commit 52b3704-dirty
-    2d60d9a56e0a07172cabf901455abac5d0fe6b34a4d0cfa3ec6d7110b261eb51  topo_tile.gds
+    # Photinia-TOPO hand-off, written by make handoff
+    # commit a56abec
+    35db063b304f68e85308466e714d197906db16801c3d39aa8853adc1a987b42d  topo_tile.gds
 
 A ``-dirty`` suffix means that the checkout held uncommitted changes. A
 manifest written by ``make handoff`` vouches that every stage was up to
