@@ -47,9 +47,16 @@ def always_window(config, tiles, window=7):
     config.set_all_tiles(model.ADDR_WINDOW_HIGH + window, FULL_SCALE)
 
 
-def saturation_windows(config):
+def mask_off(config, tiles):
+    """Clear the trigger masks of some tiles, so that their prescale factors are unused and need no write."""
+    for tile in tiles:
+        register = model.ADDR_TRIGGER_MASK + tile // 4
+        config.top[register] = config.top.get(register, 0) & ~(0xFF << (8 * (tile % 4)))
+
+
+def saturation_windows(config, windows=(5, 6)):
     """Triple and quad windows at the saturated value alone, in every tile."""
-    for window, source in ((5, model.SOURCE_TRIPLE_MASS), (6, model.SOURCE_QUAD_MASS)):
+    for window, source in zip(windows, (model.SOURCE_TRIPLE_MASS, model.SOURCE_QUAD_MASS)):
         for registers in config.tiles:
             control = registers[model.ADDR_WINDOW_CONTROL] & ~(0xF << (4 * window))
             registers[model.ADDR_WINDOW_CONTROL] = control | (source | 8) << (4 * window)
@@ -61,8 +68,16 @@ def workload_case():
     case = TopCase("workload", 101)
     case.add_events(260)
     config = physics_configuration(case.rng, "workload", case.events[:80], 0b1110, prescale_mix(case.rng),
-                                   special=(0, 9, 15))
-    always_window(config, [0, 9])
+                                   special=(0, 15), windows=2)
+    # Both tuned windows enabled wherever the tiles share their control; each tile's mask passes one of them and
+    # blocks the other, so that every tile triggers and a mask bit stuck either way shows in some tile
+    for registers in config.tiles[1:15]:
+        registers[model.ADDR_WINDOW_CONTROL] |= 0x88
+    for tile in range(TILES):
+        register = model.ADDR_TRIGGER_MASK + tile // 4
+        passed = 0b01 if tile % 2 else 0b10
+        config.top[register] = config.top[register] & ~(0b11 << (8 * (tile % 4))) | passed << (8 * (tile % 4))
+    always_window(config, [0, 15])
     case.add_config(config)
     return case
 
@@ -71,8 +86,14 @@ def events_case():
     case = TopCase("events", 202)
     case.add_events(240)
     rng, sample = case.rng, case.events[:60]
-    first = physics_configuration(rng, "a0b1", sample, 0b0100, prescale_mix(rng), special=(0, 15))
-    always_window(first, [0, 15])
+    probe = ExactProbe(rng)
+
+    # Two tuned windows, the saturation windows, the always-window of two tiles, and in the last three windows
+    # the probe's bounds, so that the probe configuration at the end rewrites five windows, not eight
+    first = physics_configuration(rng, "a0b1", sample, 0b0100, prescale_mix(rng), special=(0, 15), windows=2)
+    saturation_windows(first, windows=(2, 3))
+    always_window(first, [0, 15], window=4)
+    probe.preload(first, range(5, 8))
     case.add_config(first)
     second = variant(first, "a2b3", select=0b1110,
                      tiles={model.ADDR_TARGET: 900_000, model.ADDR_QUALITY: 0b0110},
@@ -83,12 +104,10 @@ def events_case():
     third = variant(second, "a1b1", select=0b0101, tiles={model.ADDR_OVERLAP: 250, model.ADDR_QUALITY: 0},
                     masks={3: 0},
                     prescale={k: (0, 1, 2, 3, FULL_SCALE, 3, 2, 1)[k // 2] for k in range(1, 16, 2)})
-    always_window(third, range(TILES))
-    saturation_windows(third)
+    always_window(third, range(TILES), window=4)
     case.add_config(third)
 
     # Narrow windows and events that hit them, at A = collection 3 and B = collection 2
-    probe = ExactProbe(rng)
     case.add_probes(probe.events(0b1011))
     case.add_config(probe.configuration("exact", 0b1011, third))
     return case
@@ -99,16 +118,16 @@ def commit_case():
     case.add_events(160)
     case.add_events(160, gaps=(24, 20, 24, 23, 25, 24, 20, 20, 24, 23, 23, 25, 25, 24, 21))
     rng, sample = case.rng, case.events[:60]
-    first = physics_configuration(rng, "before", sample, 0b0100, [3] * TILES, special=(0, 15))
+    first = physics_configuration(rng, "before", sample, 0b0100, [3] * TILES, special=(0, 15), windows=2)
     always_window(first, range(TILES))
     case.add_config(first)
+    # The second differs in a register of each copy stage: the tiles' target and window bound with the first
+    # candidate, the top's select at the selection stage, a mask and prescale factors at the result stage
     second = variant(first, "after", select=0b1011,
                      tiles={model.ADDR_TARGET: 1_200_000, model.ADDR_WINDOW_LOW + 7: 300_000},
-                     special={(15, model.ADDR_TARGET): 3_200_000},
-                     masks={0: 0x80FF0080, 3: 0x01020408},
-                     prescale={k: (2, 4, 1, 5)[k % 4] for k in range(0, 16, 5)})
+                     masks={0: 0x80FF0080}, prescale={0: 2, 5: 4})
     case.add_config(second)
-    case.add_config(variant(second, "spacing", select=0b0110, masks={1: 0xFFFFFFFF}, prescale={4: 2}))
+    case.add_config(variant(first, "spacing", select=0b0110, masks={1: 0xFFFFFFFF}, prescale={4: 2}))
     return case
 
 
@@ -116,15 +135,19 @@ def reset_case():
     case = TopCase("reset", 505)
     case.add_events(400)
     rng, sample = case.rng, case.events[:60]
-    first = physics_configuration(rng, "first", sample, 0b1101, prescale_mix(rng, (1, 2, 3, 5)), special=(0,))
-    always_window(first, range(TILES))
+    first = physics_configuration(rng, "first", sample, 0b1101, prescale_mix(rng, (1, 2, 3, 5)), special=(),
+                                  windows=0)
 
-    # Keep windows 0 and 7 alone, since these runs are about resets and each bound costs a broadcast
-    for registers in first.tiles:
-        registers[model.ADDR_WINDOW_CONTROL] = registers[model.ADDR_WINDOW_CONTROL] & 0xF000_0007 | 0x8
+    # The always-window alone and the even tiles unmasked, since these runs are about resets and every
+    # register written costs time before each of them can start
+    always_window(first, range(TILES))
+    mask_off(first, range(1, TILES, 2))
     case.add_config(first)
-    case.add_config(variant(first, "second", select=0b0010, tiles={model.ADDR_TARGET: 2_500_000},
-                            masks={1: 0xFFFFFFFF}, prescale={2: 1}))
+
+    # Commits across a ring reset switch to the second and back, a tile register and a top one apart; commits
+    # across a main reset switch to the third and back, one top register apart
+    case.add_config(variant(first, "second", select=0b0010, tiles={model.ADDR_TARGET: 2_500_000}))
+    case.add_config(variant(first, "third", select=0b0010))
     return case
 
 

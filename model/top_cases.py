@@ -121,9 +121,10 @@ def reset_configuration():
     return config
 
 
-def random_control(rng, sources):
+def random_control(rng, sources, windows=model.WINDOWS):
+    """Random sources and enables of the first windows; the others stay disabled."""
     control = 0
-    for k in range(model.WINDOWS):
+    for k in range(windows):
         source = sources[k] if rng.random() < 0.85 else rng.randint(0, 7)
         enable = int(rng.random() < 0.6)
         control |= (source | enable << 3) << (4 * k)
@@ -131,16 +132,17 @@ def random_control(rng, sources):
 
 
 def physics_configuration(rng, name, events, select, prescale, special=(0, 5, 10, 15), per_tile_target=False,
-                          sources=None):
+                          sources=None, windows=model.WINDOWS):
     """A configuration with windows tuned to the events, masks and prescale factors.
 
-    The tiles share their window enables and target, except the special ones, which get their own."""
+    The tiles share their window enables and target, except the special ones, which get their own. Only the
+    first windows are tuned and may be enabled: every bound of an enabled window costs the bench a ring write."""
     config = Configuration(name)
     overlap = rng.choice([0, 6, 30, 120])
     quality = rng.randint(0, 15)
     base = {model.ADDR_OVERLAP: overlap, model.ADDR_QUALITY: quality}
     sources = sources or [rng.choice([0, 0, 1, 2, 3, 4]) for _ in range(model.WINDOWS)]
-    bounds = window_bounds(rng, events, select, base, sources)
+    bounds = window_bounds(rng, events, select, base, sources[:windows])
 
     # Write junk into unused bits to check that they are ignored
     config.set_all_tiles(model.ADDR_OVERLAP, overlap | rng.getrandbits(13) << 19)
@@ -152,9 +154,9 @@ def physics_configuration(rng, name, events, select, prescale, special=(0, 5, 10
         config.set_all_tiles(model.ADDR_WINDOW_HIGH + k, high)
 
     # Give the special tiles their own enables and, where asked, their own target
-    config.set_all_tiles(model.ADDR_WINDOW_CONTROL, random_control(rng, sources))
+    config.set_all_tiles(model.ADDR_WINDOW_CONTROL, random_control(rng, sources, windows))
     for tile in special:
-        config.tiles[tile][model.ADDR_WINDOW_CONTROL] = random_control(rng, sources)
+        config.tiles[tile][model.ADDR_WINDOW_CONTROL] = random_control(rng, sources, windows)
         if per_tile_target:
             config.tiles[tile][model.ADDR_TARGET] = (target + 370_000 * (tile + 1)) % (1 << 24)
 
@@ -315,16 +317,22 @@ class ExactProbe:
             + [(model.SOURCE_TRANSVERSE_MASS, v) for v in self.transverse]
         return values
 
+    def preload(self, config, windows):
+        """Some of the probe windows, enabled in every tile of another configuration, so that the probe
+        configuration that follows it need not write their bounds again."""
+        for k in windows:
+            source, value = self.windows()[k]
+            for registers in config.tiles:
+                control = registers.get(model.ADDR_WINDOW_CONTROL, 0) & ~(0xF << (4 * k))
+                registers[model.ADDR_WINDOW_CONTROL] = control | (source | 8) << (4 * k)
+            config.set_all_tiles(model.ADDR_WINDOW_LOW + k, value)
+            config.set_all_tiles(model.ADDR_WINDOW_HIGH + k, value + (0 if source == model.SOURCE_CROSS_DR2 else self.width))
+
     def configuration(self, name, select, base=None):
         """The probe windows, keeping the quality minima and targets of base when given."""
         config = copy.deepcopy(base) if base is not None else Configuration(name)
         config.name = name
-        control = 0
-        for k, (source, value) in enumerate(self.windows()):
-            control |= (source | 8) << (4 * k)
-            config.set_all_tiles(model.ADDR_WINDOW_LOW + k, value)
-            config.set_all_tiles(model.ADDR_WINDOW_HIGH + k, value + (0 if source == model.SOURCE_CROSS_DR2 else self.width))
-        config.set_all_tiles(model.ADDR_WINDOW_CONTROL, control)
+        self.preload(config, range(len(self.windows())))
         config.set_all_tiles(model.ADDR_OVERLAP, self.overlap)
         if base is None:
             config.set_all_tiles(model.ADDR_QUALITY, 0b1110)

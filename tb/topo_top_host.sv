@@ -18,9 +18,12 @@ module topo_top_host (
   longint ring_cycle = 0;
   bit monitoring = 0;
 
-  // Command bytes waiting to go out, one per cycle
+  // Command bytes waiting to go out, one per cycle; a byte waits until gate responses have begun
   logic [7:0] send_bytes[$];
   bit send_cut[$];
+  longint send_gate[$];
+  // Gate of a command sent with no gate of its own: the bench's posted commands set it, so that nothing overtakes them
+  longint auto_gate = 0;
 
   // Responses seen, with the ring cycle of their first byte
   logic [63:0] responses[$];
@@ -28,6 +31,8 @@ module topo_top_host (
   logic [7:0] collected[8];
   int collected_count = 0;
   longint collect_start = 0;
+  // Responses whose first byte has been seen; the next command may start once its predecessor's has
+  longint begun = 0;
 
   // Ring reset requested by the scenario
   int reset_request = 0;
@@ -61,8 +66,10 @@ module topo_top_host (
       if (!ring_rsp_valid && ring_rsp_data != 8'h00)
         fail($sformatf("ring_rsp_data is %02x while ring_rsp_valid is low", ring_rsp_data));
       if (ring_rsp_valid && ring_rst_n) begin
-        if (collected_count == 0)
+        if (collected_count == 0) begin
           collect_start = ring_cycle;
+          begun++;
+        end
         collected[collected_count] = ring_rsp_data;
         collected_count++;
         if (collected_count == 8) begin
@@ -82,8 +89,7 @@ module topo_top_host (
       ring_rst_n = 1'b0;
       reset_countdown = reset_request;
       reset_request = 0;
-      send_bytes.delete();
-      send_cut.delete();
+      discard();
       collected_count = 0;
     end else if (reset_countdown != 0) begin
       reset_countdown--;
@@ -94,20 +100,24 @@ module topo_top_host (
       end
     end
 
-    // Hold commands back during the reset and in the first cycle after it
+    // Hold commands back during the reset and in the first cycle after it, and until their gate opens: a gated
+    // command starts in the cycle after the previous response's first byte
     if (ring_rst_n && ring_cycle - reset_release_cycle >= longint'(early_start ? 0 : HOLD_AFTER_RESET) &&
-        send_bytes.size() != 0 && !send_cut[0]) begin
+        send_bytes.size() != 0 && !send_cut[0] && begun >= send_gate[0]) begin
       ring_cmd_valid = 1'b1;
       ring_cmd_data = send_bytes.pop_front();
       void'(send_cut.pop_front());
+      void'(send_gate.pop_front());
       bytes_sent++;
       early_start = 0;
       if (debug)
         $display("host: byte %02x for ring cycle %0d (reset released for cycle %0d)", ring_cmd_data, ring_cycle + 1, reset_release_cycle + 1);
     end else begin
-      if (ring_rst_n && ring_cycle - reset_release_cycle >= longint'(HOLD_AFTER_RESET) && send_bytes.size() != 0) begin
+      if (ring_rst_n && ring_cycle - reset_release_cycle >= longint'(HOLD_AFTER_RESET) && send_bytes.size() != 0 &&
+          send_cut[0]) begin
         void'(send_bytes.pop_front());
         void'(send_cut.pop_front());
+        void'(send_gate.pop_front());
       end
       ring_cmd_valid = 1'b0;
       ring_cmd_data = 8'($urandom);
@@ -122,20 +132,33 @@ module topo_top_host (
       @(posedge ring_clk);
   endtask
 
-  // Queue a command; bytes after cut_after are left out, with valid low in their place
+  // Queue a command; bytes after cut_after are left out, with valid low in their place. The command starts once
+  // gate responses have begun in all
   task automatic send(input logic [7:0] target, input logic [7:0] op, input logic [7:0] address,
-                      input logic [31:0] data, input int cut_after = 8);
+                      input logic [31:0] data, input int cut_after = 8, input longint gate = -1);
     logic [63:0] bytes;
     bytes = {target, op, address, data, 8'h00};
+    if (gate < 0)
+      gate = auto_gate;
     for (int n = 0; n < cut_after; n++) begin
       send_bytes.push_back(bytes[63 - 8 * n -: 8]);
       send_cut.push_back(1'b0);
+      send_gate.push_back(n == 0 ? gate : 0);
     end
     if (cut_after < 8) begin
       send_bytes.push_back(8'h00);
       send_cut.push_back(1'b1);
+      send_gate.push_back(0);
     end
   endtask
+
+  // Forget every command byte not yet sent
+  function automatic void discard();
+    send_bytes.delete();
+    send_cut.delete();
+    send_gate.delete();
+    auto_gate = 0;
+  endfunction
 
   // Wait until every queued byte has been driven and sampled
   task automatic flush();

@@ -448,6 +448,12 @@ module topo_top_scoreboard (
     repeat (4) @(posedge clk);
   endtask
 
+  // Wait until a number of events have been presented in all
+  task automatic wait_presented(input int count);
+    while (presented < count)
+      @(posedge clk);
+  endtask
+
   // Wait until a number of further events have been presented
   task automatic wait_events(input int count);
     int target;

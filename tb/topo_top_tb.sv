@@ -14,8 +14,17 @@ module topo_top_tb;
   localparam logic [7:0] BUSY = 8'h04;
   localparam logic [7:0] TIMED_OUT = 8'h0A;
   localparam int TOP_WORD = 16 * 32;
+  // Events of the workload after its commit, at full rate
+  localparam int WORKLOAD_EVENTS = 32;
+  // Events of each configuration of the events run, at least
+  localparam int CONFIG_EVENTS = 24;
   // A request withdrawn by a ring reset may still act until a command after the reset could change a shadow
   localparam int WITHDRAW_WAIT = 9;
+  // The reset case's configuration 1 has two alternates: 2 differs in a tile register and a top one, for commits
+  // across a ring reset, whose tagged event must complete its copies in both; 3 differs in a top register alone,
+  // for commits across a main reset, which clears both
+  localparam int RING_ALTERNATE = 2;
+  localparam int MAIN_ALTERNATE = 3;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
@@ -116,6 +125,8 @@ module topo_top_tb;
 
   function automatic void finish();
     int total;
+    if (posted.size() != 0)
+      fail($sformatf("%0d posted commands never settled", posted.size()));
     total = errors + board.errors + host.errors;
     board.print_figures(test == "workload");
     if (total == 0) begin
@@ -157,12 +168,90 @@ module topo_top_tb;
 
   // Host commands
 
+  // Commands posted without waiting for their responses: each starts in the cycle after the response before it
+  // has begun, which ends the earlier command's outstanding time, and settle checks the responses in order
+  typedef struct {
+    logic [7:0] target;
+    logic [7:0] op;
+    logic [7:0] address;
+    logic [7:0] want_status;
+    bit check_value;
+    logic [31:0] want_value;
+    bit snapshot_register;
+    int limit;
+    string what;
+  } posted_t;
+
+  posted_t posted[$];
+  longint posted_gate = 0;
+
+  function automatic int command_limit(logic [7:0] target, logic [7:0] op);
+    return (target < 8'h80 && (op == OP_WRITE || op == OP_READ || op == OP_BROADCAST)) ? PACKET_WAIT : AT_ONCE;
+  endfunction
+
+  task automatic post(input logic [7:0] target, input logic [7:0] op, input logic [7:0] address,
+                      input logic [31:0] data, input logic [7:0] want_status, input bit check_value,
+                      input logic [31:0] want_value, input bit snapshot_register, input string what);
+    posted_t entry;
+    if (posted.size() == 0)
+      posted_gate = host.begun;
+    host.send(target, op, address, data, 8, posted_gate);
+    posted_gate++;
+    host.auto_gate = posted_gate;
+    entry.target = target;
+    entry.op = op;
+    entry.address = address;
+    entry.want_status = want_status;
+    entry.check_value = check_value;
+    entry.want_value = want_value;
+    entry.snapshot_register = snapshot_register;
+    entry.limit = command_limit(target, op) + 2 * PACKET_BYTES;
+    entry.what = what;
+    posted.push_back(entry);
+  endtask
+
+  // Check every posted command's response, in order
+  task automatic settle();
+    logic [63:0] response;
+    bit found;
+    posted_t entry;
+    logic [7:0] status;
+    logic [31:0] value;
+    while (posted.size() != 0) begin
+      entry = posted.pop_front();
+      host.receive(response, found, entry.limit);
+      status = response[7:0];
+      value = response[39:8];
+      if (!found) begin
+        fail($sformatf("%s: no response within %0d ring cycles to command %02x %02x %02x", entry.what, entry.limit,
+                       entry.target, entry.op, entry.address));
+        // The commands behind it wait for a response that will not come
+        host.discard();
+        posted.delete();
+      end else if (response[63:40] != {entry.target, entry.op, entry.address})
+        fail($sformatf("%s: response %016x does not repeat command %02x %02x %02x", entry.what, response,
+                       entry.target, entry.op, entry.address));
+      else if (entry.snapshot_register) begin
+        if (status != DONE)
+          fail($sformatf("read of snapshot register %02x: status %02x", entry.address, status));
+        else
+          board.check_snapshot(entry.address, value);
+      end else begin
+        if (entry.want_status[0] ? status != entry.want_status : (status & 8'h0E) != entry.want_status)
+          fail($sformatf("%s: status %02x, expected %02x", entry.what, status, entry.want_status));
+        if (entry.check_value && value != entry.want_value)
+          fail($sformatf("%s: data %08x, expected %08x", entry.what, value, entry.want_value));
+      end
+    end
+  endtask
+
   task automatic command(input logic [7:0] target, input logic [7:0] op, input logic [7:0] address,
                          input logic [31:0] data, input int limit, output logic [7:0] status,
                          output logic [31:0] value);
     logic [63:0] response;
     bit found;
     host.send(target, op, address, data);
+    settle();
     host.flush();
     host.receive(response, found, limit);
     status = response[7:0];
@@ -178,17 +267,7 @@ module topo_top_tb;
   task automatic expect_command(input logic [7:0] target, input logic [7:0] op, input logic [7:0] address,
                                 input logic [31:0] data, input logic [7:0] want_status, input bit check_value,
                                 input logic [31:0] want_value, input string what);
-    logic [7:0] status;
-    logic [31:0] value;
-    int limit;
-    limit = (target < 8'h80 && (op == OP_WRITE || op == OP_READ || op == OP_BROADCAST)) ? PACKET_WAIT : AT_ONCE;
-    command(target, op, address, data, limit, status, value);
-    if (status == 8'hFF)
-      return;
-    if (want_status[0] ? status != want_status : (status & 8'h0E) != want_status)
-      fail($sformatf("%s: status %02x, expected %02x", what, status, want_status));
-    if (check_value && value != want_value)
-      fail($sformatf("%s: data %08x, expected %08x", what, value, want_value));
+    post(target, op, address, data, want_status, check_value, want_value, 0, what);
   endtask
 
   task automatic tile_write(input int tile, input logic [7:0] address, input logic [31:0] data);
@@ -249,8 +328,9 @@ module topo_top_tb;
     return board.config_word(config_id, TOP_WORD + ADDR_TRIGGER_MASK + tile / 4)[8 * (tile % 4) +: 8] != 0;
   endfunction
 
-  // Write every used shadow register that differs from a configuration: the value most tiles take by broadcast, then the rest
-  task automatic program_config(input int config_id);
+  // Write every used shadow register that differs from a configuration: the value most tiles take by broadcast, then
+  // the rest. Unless told to wait, the last responses are checked by the next command that waits for its own
+  task automatic program_config(input int config_id, input bit wait_responses = 1);
     int writes;
     writes = 0;
     for (int address = 0; address < 32; address++) begin
@@ -299,10 +379,16 @@ module topo_top_tb;
         writes++;
       end
     end
-    $display("bench: shadows hold configuration %0d after %0d writes, at %0.1f us", config_id, writes, $realtime / 1000.0);
+    if (wait_responses) begin
+      settle();
+      $display("bench: shadows hold configuration %0d after %0d writes, at %0.1f us", config_id, writes,
+               $realtime / 1000.0);
+    end else begin
+      $display("bench: %0d writes for configuration %0d queued at %0.1f us", writes, config_id, $realtime / 1000.0);
+    end
   endtask
 
-  // Read back a sample of the shadows
+  // Read back a sample of the shadows; the next command that waits for its own response checks them
   task automatic check_shadows();
     int last;
     last = board.tile_count - 1;
@@ -316,6 +402,7 @@ module topo_top_tb;
 
   task automatic send_commit(input int config_id);
     host.send(TARGET_TOP, OP_COMMIT, 8'h00, 0);
+    settle();
     host.flush();
     board.commit_begin(config_id);
   endtask
@@ -323,6 +410,7 @@ module topo_top_tb;
   task automatic finish_commit(input string what, input bit may_time_out);
     logic [63:0] response;
     bit found;
+    settle();
     host.receive(response, found, HANDSHAKE_WAIT);
     if (!found) begin
       fail($sformatf("%s: no response to commit", what));
@@ -362,26 +450,27 @@ module topo_top_tb;
   endtask
 
   task automatic read_snapshot_register(input logic [7:0] address);
-    logic [7:0] status;
-    logic [31:0] value;
-    command(TARGET_TOP, OP_READ, address, 0, AT_ONCE, status, value);
-    if (status != DONE)
-      fail($sformatf("read of snapshot register %02x: status %02x", address, status));
-    else
-      board.check_snapshot(address, value);
+    post(TARGET_TOP, OP_READ, address, 0, DONE, 0, 0, 1, "read of a snapshot register");
   endtask
 
-  // Read every counter, or one tile in five, a different five each time
+  // Read DROPPED_EVENTS and both rates of every tile, of one tile in five, or of one tile in eight, a different
+  // part each time: the last in the trials of a withdrawn or reset snapshot, where one tile's rates tell the old
+  // copy from the new one
+  localparam int EVERY_TILE = 1;
+  localparam int TILE_IN_FIVE = 5;
+  localparam int TILE_IN_EIGHT = 8;
   int sample_phase = 1;
 
-  task automatic read_counters(input bit all);
-    sample_phase = (sample_phase + 1) % 5;
+  task automatic read_counters(input int spread, input bit after = 1);
+    sample_phase++;
     for (int k = 0; k < board.tile_count; k++)
-      if (all || k % 5 == sample_phase) begin
+      if (k % spread == sample_phase % spread) begin
         read_snapshot_register(8'(ADDR_RATE_BEFORE + k));
-        read_snapshot_register(8'(ADDR_RATE_AFTER + k));
+        if (after)
+          read_snapshot_register(8'(ADDR_RATE_AFTER + k));
       end
     read_snapshot_register(ADDR_DROPPED_EVENTS);
+    settle();
   endtask
 
   // Both resets, long enough for the start of a run
@@ -400,15 +489,16 @@ module topo_top_tb;
 
   task automatic run_workload();
     start_up("workload", 10, 3);
-    program_config(1);
+    // Events flow, judged in the reset configuration, while the shadows are written
     board.start_stream();
+    program_config(1, 0);
     commit_config(1);
     board.measure_interval = 1;
-    board.wait_events(160);
+    board.wait_events(WORKLOAD_EVENTS);
     board.drain();
     board.measure_interval = 0;
     snapshot("workload");
-    read_counters(0);
+    read_counters(TILE_IN_FIVE);
   endtask
 
   // Responses refused by the master or by a tile
@@ -427,6 +517,8 @@ module topo_top_tb;
     expect_command(8'h05, OP_WRITE, 8'h18, 32'hCAFE, 8'h03, 1, 32'hCAFE, "write to tile address 0x18");
     expect_command(8'(board.tile_count - 1), OP_READ, 8'hFF, 0, 8'h03, 1, 0, "read of tile address 0xff");
 
+    settle();
+
     // Cut-short commands are discarded without a response
     host.send(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, 0, 5);
     host.send(8'h01, OP_WRITE, ADDR_TARGET, 32'h77, 1);
@@ -441,8 +533,13 @@ module topo_top_tb;
     longint sent;
     start_up("events", 10, 3);
     error_cases();
-    program_config(1);
+
+    // Events in the reset configuration while the shadows are written and read back
+    board.start_stream();
+    program_config(1, 0);
     check_shadows();
+    settle();
+    board.drain();
 
     // A commit with no event to carry it times out
     send_commit(1);
@@ -464,25 +561,31 @@ module topo_top_tb;
     snapshot("snapshot with events stopped");
     if (host.last_start > sent + 8 + 32)
       fail($sformatf("snapshot with events stopped answered after %0d ring cycles", host.last_start - sent));
-    read_counters(0);
+    read_counters(TILE_IN_FIVE);
 
+    // Each configuration in traffic, with the next one's shadows written meanwhile
     for (int config_id = 1; config_id < board.config_count - 1; config_id++) begin
-      program_config(config_id);
+      int enough;
       board.start_stream();
       commit_config(config_id);
-      board.wait_events(24);
+      enough = board.presented + CONFIG_EVENTS;
+      program_config(config_id + 1);
+      board.wait_presented(enough);
       board.drain();
       snapshot($sformatf("configuration %0d", config_id));
-      read_counters(0);
+      read_counters(TILE_IN_FIVE);
     end
 
     // Narrow windows, the same in every tile, and the events aimed at them
-    program_config(board.config_count - 1);
     board.next_event = board.probe_first - 4;
     board.start_stream();
     commit_config(board.config_count - 1);
     board.wait_events(board.probe_first + board.probe_count - board.next_event);
     board.drain();
+
+    // The probe events hit every window of every tile while every mask is zero: no tile may have counted a trigger
+    snapshot("after the probe events");
+    read_counters(EVERY_TILE, 0);
     $display("bench: %0d probe events played", board.probe_count);
   endtask
 
@@ -492,6 +595,7 @@ module topo_top_tb;
                                  output logic [31:0] value);
     logic [63:0] response;
     bit found;
+    settle();
     host.flush();
     host.receive(response, found, limit);
     value = response[39:8];
@@ -508,11 +612,11 @@ module topo_top_tb;
     longint mark;
     int last;
     int gaps[5] = '{20, 23, 25, 24, 20};
-    int config_id = 2;
+    int config_id;
     start_up("commit", 10, 3);
     last = board.tile_count - 1;
-    program_config(1);
     board.start_stream();
+    program_config(1, 0);
     commit_config(1);
     board.wait_events(6);
 
@@ -537,10 +641,11 @@ module topo_top_tb;
     expect_response(TARGET_TOP, OP_WRITE, ADDR_TRIGGER_MASK, BUSY, AT_ONCE, "write during a commit", value);
     host.quiet(60, "third command during a commit");
     top_read(ADDR_TRIGGER_MASK);
+    settle();
     board.wait_events(4);
 
     // A commit right behind a write to the last tile is busy and changes nothing
-    program_config(1);
+    program_config(1, 0);
     host.send(8'(last), OP_WRITE, ADDR_WINDOW_CONTROL, tile_shadow[last][ADDR_WINDOW_CONTROL]);
     host.send(TARGET_TOP, OP_COMMIT, 8'h00, 0);
     expect_response(8'(last), OP_WRITE, ADDR_WINDOW_CONTROL, DONE, PACKET_WAIT, "write to the last tile", value);
@@ -555,20 +660,22 @@ module topo_top_tb;
 
     // Snapshot while events arrive, then with events stopped
     snapshot("snapshot in traffic");
-    read_counters(0);
+    read_counters(TILE_IN_FIVE);
     board.drain();
     snapshot("snapshot after traffic");
-    read_counters(0);
+    read_counters(TILE_IN_FIVE);
 
-    // Mixed spacings of 20 to 25 cycles, with and without a commit pending
+    // Mixed spacings of 20 to 25 cycles, with and without a commit pending, switching between configuration 1 and
+    // its alternate 3, a few top registers apart
     board.next_event = 160;
-    program_config(2);
+    config_id = 3;
+    program_config(config_id, 0);
     board.start_stream();
-    commit_config(2);
+    commit_config(config_id);
     board.wait_events(24);
     foreach (gaps[n]) begin
-      config_id = 5 - config_id;
-      program_config(config_id);
+      config_id = 4 - config_id;
+      program_config(config_id, 0);
       board.start_stream(gaps[n]);
       board.wait_events(3);
       commit_config(config_id);
@@ -580,7 +687,7 @@ module topo_top_tb;
     end
     board.drain();
     snapshot("after the spacings");
-    read_counters(0);
+    read_counters(TILE_IN_FIVE);
   endtask
 
   // Both resets at their minimum length, overlapping, with a command queued for the first chance after
@@ -620,7 +727,7 @@ module topo_top_tb;
     board.tile_count = int'(value);
     last = board.tile_count - 1;
     board.wait_events(3);
-    program_config(1);
+    program_config(1, 0);
     commit_config(1);
     board.wait_events(3);
 
@@ -636,7 +743,7 @@ module topo_top_tb;
     board.wait_events(4);
     if (board.configuration() != 0)
       fail("configuration not cleared by the main reset");
-    read_counters(0);
+    read_counters(TILE_IN_FIVE);
     commit_config(1);
     board.wait_events(3);
 
@@ -674,6 +781,7 @@ module topo_top_tb;
     host.ring_reset(3);
     host.quiet(30, "command cut by a ring reset");
     top_read(8'(ADDR_PRESCALE + 1));
+    settle();
     board.wait_events(2);
     if (board.configuration() != 1)
       fail("configuration changed by a ring reset");
@@ -692,7 +800,7 @@ module topo_top_tb;
     board.wait_events(3);
     board.drain();
     snapshot("after the resets");
-    read_counters(1);
+    read_counters(EVERY_TILE);
   endtask
 
   // From a random start: both resets at minimum length, then events and commands in the reset configuration
@@ -712,14 +820,14 @@ module topo_top_tb;
     if (value >= 12 && value <= 16)
       board.tile_count = int'(value);
     board.wait_events(6);
-    read_counters(0);
+    read_counters(TILE_IN_FIVE);
 
     // Drops after a reset from the random start are counted from zero
     board.start_stream(20);
     board.wait_events(8);
     board.drain();
     snapshot("after the random start");
-    read_counters(0);
+    read_counters(TILE_IN_FIVE);
     both_resets();
     expect_response(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, DONE, AT_ONCE, "first command after both resets", value);
     board.start_stream();
@@ -746,12 +854,12 @@ module topo_top_tb;
     int offset;
     int switches;
     start_up("reset", 10, 3);
-    program_config(1);
     board.start_stream();
+    program_config(1, 0);
     commit_config(1);
     current = 1;
-    other = 2;
-    program_config(other);
+    other = MAIN_ALTERNATE;
+    program_config(other, 0);
 
     // Main reset at points from the commit's request to its applied flag
     for (int trial = 0; trial < 9; trial++) begin
@@ -774,8 +882,8 @@ module topo_top_tb;
         fail($sformatf("main reset %0d cycles into a commit left configuration %0d", offset, board.configuration()));
       commit_config(other);
       other = current;
-      current = 3 - other;
-      program_config(other);
+      current = 1 + MAIN_ALTERNATE - other;
+      program_config(other, 0);
     end
 
     // Main reset at points of a snapshot, with events dropped after it
@@ -802,13 +910,13 @@ module topo_top_tb;
         end
       end
       board.wait_events(3);
-      read_counters(0);
+      read_counters(TILE_IN_EIGHT);
       board.start_stream();
       commit_config(current);
     end
     board.drain();
     snapshot("after the main resets");
-    read_counters(0);
+    read_counters(TILE_IN_FIVE);
   endtask
 
   task automatic run_reset_ring();
@@ -819,12 +927,12 @@ module topo_top_tb;
     int current;
     int other;
     start_up("reset", 10, 3);
-    program_config(1);
     board.start_stream();
+    program_config(1, 0);
     commit_config(1);
     current = 1;
-    other = 2;
-    program_config(other);
+    other = RING_ALTERNATE;
+    program_config(other, 0);
 
     // Ring reset at each ring cycle from the commit's request past its tag, then at the end of the withdrawal margin
     foreach (ring_offsets[n]) begin
@@ -866,10 +974,11 @@ module topo_top_tb;
                board.configuration() == other ? "after the tagged event: new configuration" : "before any tag: old configuration");
       if (board.configuration() == other) begin
         other = current;
-        current = 3 - other;
-        program_config(other);
+        current = 1 + RING_ALTERNATE - other;
+        program_config(other, 0);
       end
     end
+    settle();
 
     // Ring reset at each ring cycle of a snapshot
     for (int offset = 0; offset < 5; offset++) begin
@@ -889,11 +998,11 @@ module topo_top_tb;
       end
       $display("bench: ring reset %0d cycles into a snapshot, %s", offset,
                found ? $sformatf("after its response in ring cycle %0d", host.last_start) : "before its response");
-      read_counters(0);
+      read_counters(TILE_IN_EIGHT);
     end
     board.drain();
     snapshot("after the ring resets");
-    read_counters(0);
+    read_counters(TILE_IN_FIVE);
   endtask
 
   // Main
