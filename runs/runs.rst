@@ -152,6 +152,26 @@ give the causes and fixes.
      - 2 edges
      - 0 (deck: 0)
      - 30,829 logic cells, 4,467 µm²; record renewed, SIGNOFF PASS
+   * - ``signoff-1``, attempt 3
+     - b0a17d5
+     - tile, top
+     - clean-checkout sign-off
+     - tile +40.1, top +71.4 (sign-off)
+     - 0
+     - tile +9.7, top +10.8 (sign-off)
+     - top 2 edges
+     - 0 (deck: 0)
+     - both SIGNOFF PASS; layouts equal to attempt 2's
+   * - ``release-1.0``
+     - fd84308
+     - tile, top
+     - ``--release`` on attempt 3's layouts
+     - tile +40.1, top +71.4
+     - 0
+     - tile +9.7, top +10.8
+     -
+     - 0 (deck: 0)
+     - both SIGNOFF PASS, release
 
 Records
 -------

@@ -27,6 +27,11 @@ Attempts
      - tile PASS; top FAIL on ``record`` alone; flat timing, scan shift and
        reset checks pass; tile utilization fails (listed)
      - ``--record`` runs of both levels, renewed ``runs/signoff.csv``
+   * - 3
+     - b0a17d5
+     - tile PASS; top PASS; flat timing, scan shift and reset checks pass;
+       tile utilization fails (listed)
+     - none; release runs at fd84308
 
 Attempt 1 failed the top's electrical check on two counts:
 
@@ -58,7 +63,39 @@ its figures moved with the new flow:
             rebuilt, faults
 
 Both levels were then signed off with ``--record`` on attempt 2's layouts,
-and ``runs/signoff.csv`` comes from those runs.
+and ``runs/signoff.csv`` comes from those runs. Attempt 3, from a new
+clone at b0a17d5 with the renewed record, gave both levels SIGNOFF PASS in
+51 min 10 s (with a release run beside it), on layouts whose final DEFs
+are byte for byte those of attempt 2. ``make signoff`` still ends with an
+error, from the one listed own check:
+
+::
+
+    SIGNOFF PASS topo_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS topo_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    timing of flat: SS setup wns 16.8 tns 0.0 hold wns 27.6 tns 0.0
+    timing of flat: FF setup wns 267.4 tns 0.0 hold wns 10.7 tns 0.0
+    scan_shift: topo_top PASS, 16 chains and 76354 scan flops shifted
+    check: FAIL, utilization 62.6% (cells, taps and macros over the core), target 58% +- 1
+
+The figures below are those of attempts 2 and 3.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` ran at both levels at commit
+fd84308, which adds the faster top testbench to b0a17d5, on attempt 3's
+layouts:
+
+::
+
+    SIGNOFF PASS topo_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS topo_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The top's bench, coverage, mutants and gate-level checks ran there on the
+new testbench, and its workload gives 133.4 mW, within the record's 2% of
+132.8 mW. An earlier release run of the top at b0a17d5, on attempt 2's
+layouts, also passed.
 
 Figures
 -------
