@@ -157,9 +157,9 @@ repair cells, own checks and timing against the requirements.
        are reordered by clock leaf after the tree, hold is padded by 5 ps
        ahead of routing, the delay cells are freed for hold repair, the
        router's crosstalk cures are off, and each broadcast group's copy
-       registers sit beside their tiles. About 8,900 repair cells remain,
-       most of them for the input ports' hold, which the port budget and
-       the derates set.
+       registers sit beside their tiles. About 9,700 repair cells remain,
+       3,878 of them for hold, most of which the input ports' budget and
+       the derates require.
      - ``runs/top-buffers.rst`` and the clean-checkout run ``runs/signoff-1.rst``
    * - C2
      - The floorplan, slice and Vt checks ran on the placed database only,

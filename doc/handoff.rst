@@ -123,19 +123,19 @@ Constraints
 -----------
 
 The project's constraints (``constraints/DESIGN_MODE.sdc``) source
-the sign-off command's helper, ``/opt/signoff/sdc.tcl``, and set each port
+the sign-off command's SDC procedures, ``/opt/signoff/sdc.tcl``, and set each port
 budget against the mean clock arrival at the block's registers with
-``at_mean_arrival``. Once the tree is built, the helper returns
+``at_mean_arrival``. Once the tree is built, that procedure returns
 ``-clock CLOCK -reference_pin PIN``, where ``PIN`` is the clock pin of the
-register whose arrival lies nearest the mean. Your timer does not have the
-helper, so the hand-off SDC is written by the router with ``write_sdc``
+register whose arrival lies nearest the mean. Your timer does not have
+those procedures, so the hand-off SDC is written by the router with ``write_sdc``
 from the final database, with the hand-off SPEF, all three corners and
 ``::clock_tree_built`` set to 1, after the project's SDC of the mode has
 been read.
 
 The hand-off SDC carries the same clocks, budgets, margins, derates, case
-analysis, exceptions, drivers and loads as the project's. Every helper
-call is resolved to a fixed reference pin, so each port delay counts from
+analysis, exceptions, drivers and loads as the project's. Every
+``at_mean_arrival`` call is resolved to a fixed reference pin, so each port delay counts from
 that register's clock arrival, which your timer computes at every corner.
 The pin is chosen once for SS, TT and FF together, and its arrival is
 within 0.5 ps of the mean at each (run ``signoff-1``):
