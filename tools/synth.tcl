@@ -29,6 +29,10 @@ set read_options [list -top $top -ignore_assertions]
 foreach box $blackboxes {
   lappend read_options -blackbox $box
 }
+# For area by unit only: group the cells into the modules of the source, optimised over their borders
+if {[info exists env(SYNTH_UNITS)] && $env(SYNTH_UNITS)} {
+  set_keep_hierarchy -all -across
+}
 read_rtl {*}$read_options {*}$env(SYNTH_FILES)
 
 # Keep every register of the source under its own name and polarity
@@ -41,8 +45,18 @@ read_sdc -read_dir /opt/signoff -read_dir [pwd]/constraints $env(SYNTH_SDC)
 # Keep instantiated clock gates, the always-enabled ones included
 set_dont_touch [get_cells -hierarchical *u_icg]
 
+# Effort and mapping goal, medium and balanced unless the flow names others
+set effort medium
+if {[info exists env(SYNTH_EFFORT)] && $env(SYNTH_EFFORT) ne ""} {
+  set effort $env(SYNTH_EFFORT)
+}
+set goal balanced
+if {[info exists env(SYNTH_GOAL)] && $env(SYNTH_GOAL) ne ""} {
+  set goal $env(SYNTH_GOAL)
+}
+
 # Record why a register of the RTL has no flop
-synthesize -effort medium -stages $out_dir/hints -removed $out_dir/removed.txt
+synthesize -effort $effort -goal $goal -stages $out_dir/hints -removed $out_dir/removed.txt
 
 # Write the netlist and the hints for the equivalence check
 write_netlist $out_dir/$top.v
