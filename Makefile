@@ -52,7 +52,7 @@ place-top:
 
 # Top back end
 TOP_SIGNOFF_THREADS ?= 6
-TOP_STAGES := cts-top groute-top route-top final-top gds-top bumps-top flat-top views-top
+TOP_STAGES := cts-top groute-top route-top final-top gds-top bumps-top flat-top views-top port-budgets-top
 
 .PHONY: $(TOP_STAGES) final-picture-top signoff-partial-top signoff-top
 

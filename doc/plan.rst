@@ -78,6 +78,20 @@ M1 to M6. The plan's estimate of 3,750 µm² of cells gave a core of about
 114 × 57 µm. The outline was fixed from the measured area at RTL freeze:
 2,836 µm² of cells after the scan swap give a core of 99.90 × 48.87 µm
 inside a 1.08 µm margin, and a die of 102.06 × 51.03 µm (5,208 µm²).
+From release 1.1 the floorplan takes this outline as given
+(``DIE_WIDTH`` and ``DIE_HEIGHT``) and no longer sizes it from the
+netlist, and the floorplan check fails a die of any other size.
+
+Release 1.0 routed the tile at 62.5%: the don't-use list barred every
+fractional size, so synthesis built the logic from x1 cells and hold was
+padded with ``BUFx2`` and ``BUFx4``. Release 1.1 routes it at 57.7%
+(``runs/tile-area-1.rst``). The don't-use list of the tile now bars only
+``DFFHQx4`` (no scan twin), the falling-edge flops ``DFFLQ*`` and the
+latches; the small xp and x1p sizes, among them ``HAxp5``, ``MAJIxp5``,
+``XOR2xp5``, ``NAND2xp5``, ``AOI21xp5`` and the delay cells ``HB1xp67`` to
+``HB4xp67``, are free, since the tile's router showed no pin-access or DRC
+fault with them and no global-route edge without free tracks. The top
+keeps the platform's list, which release 1.0 signed off.
 
 Utilization is the area of the standard cells and taps over the core area,
 which is the extent of the rows. At the top the tiles count as cells. Taps
@@ -182,6 +196,38 @@ about 330 ps at SS with repeaters, which with the clock-to-output of the
 group register fits the 518 ps input budget. Every tile input and output is
 registered at its edge, so the tile spends only wire on either side of the
 boundary.
+
+Each tile input has a minimum input delay from its own driver in the top,
+in both modes: the earliest arrival at the tile's pin after the driving
+register's clock pin, at FF with the early derate (the driver's
+clock-to-output, any inverter after it and the shortest wire to the pin),
+measured over all 16 tiles of release 1.0's routed top by
+``flow/topo_top/port_budgets.tcl``, less the top's 25 ps skew limit,
+rounded down to 5 ps:
+
+================= ==================================== ======== =========
+Tile input        Driver in the top                    Earliest Min delay
+================= ==================================== ======== =========
+``obj_valid``     broadcast register ``group_valid``   48.6 ps  20 ps
+``obj_data``      broadcast copy registers             54.7 ps  25 ps
+``cfg_apply``     apply logic register ``group_apply`` 59.0 ps  30 ps
+``rst_n``         main reset tree copy register        53.1 ps  25 ps
+``ring_rst_n``    ring reset tree copy register        47.6 ps  20 ps
+``ring_in_data``  ring master or previous tile's node  43.2 ps  15 ps
+``ring_in_valid`` ring master or previous tile's node  111.6 ps 15 ps
+``scan_in``       top's scan ports or previous tile    —        0 ps
+================= ==================================== ======== =========
+
+``ring_in_valid`` takes the figure of ``ring_in_data``, which leaves the
+same registers: its earliest arrival moved from 111.6 ps in release 1.0's
+top to 62.1 ps in release 1.1's, so the larger figure was the top's
+routing, not the driver. The scan inputs keep 0 ps because the first
+tile's come straight from the top's own scan ports, whose budget is 0 ps.
+The outputs keep a minimum
+output delay of 0. Flat timing at FF on the routed top checks the
+derivation: it reports the worst hold slack through each tile input
+(``reports/flat.tile_inputs.rpt``), +52.5 ps or more on every input but
+``scan_in`` (+18.5 ps) in run ``signoff-2``.
 
 The critical paths are the cosh table into the multiply and the nine
 matrix reads into the triple and quad adders. Both are pipelined in the RTL

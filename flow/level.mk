@@ -16,17 +16,25 @@ STAGE := $(PYTHON) scripts/stage.py
 COMMON := $(addprefix flow/common/,setup.tcl database.tcl scan.tcl hold_classes.tcl check_case.tcl) flow/$(LEVEL)/config.mk $(ROUTER_SETTINGS)
 CONSTRAINTS := constraints/topo_clocks.sdc constraints/topo_scan_ports.sdc $(wildcard constraints/$(DESIGN_NAME)_*.sdc)
 
-.PHONY: synth floorplan place scan slices repair abstract equivalence picture
+.PHONY: synth synth-variant floorplan place scan slices repair abstract equivalence picture
 
 # Synthesis
 synth:
 	$(STAGE) $(BUILD_DIR)/stamps/synth --log $(BUILD_DIR)/logs/synth.log \
 	  --inputs $(RTL_FILES) $(CONSTRAINTS) $(SYNTH_SCRIPT) flow/$(LEVEL)/config.mk \
-	  --variables SYNTH_VT SYNTH_BLACKBOXES DONT_USE_CELLS \
+	  --variables SYNTH_VT SYNTH_BLACKBOXES DONT_USE_CELLS SYNTH_EFFORT SYNTH_GOAL \
 	  --outputs $(SYNTH_NETLIST) -- \
 	  env SYNTH_TOP=$(DESIGN_NAME) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
 	  SYNTH_OUT=$(BUILD_DIR)/synth SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH_RUN)
 	$(PYTHON) scripts/check_vt_share.py $(SYNTH_NETLIST) --max $(SLVT_MAX_SHARE)
+
+# Synthesis with other settings into a folder of its own, for measuring what a setting costs
+VARIANT ?= variant
+synth-variant:
+	mkdir -p build/synth_variants/$(VARIANT)
+	env SYNTH_TOP=$(DESIGN_NAME) SYNTH_FILES="$(RTL_FILES)" SYNTH_SDC=$(FUNC_SDC) \
+	  SYNTH_OUT=build/synth_variants/$(VARIANT) SYNTH_THREADS=$(FLOW_THREADS) $(SYNTH_RUN) \
+	  > build/synth_variants/$(VARIANT)/log.txt 2>&1
 
 # Floorplan, pins, taps, grid and scan flops
 floorplan: synth

@@ -284,7 +284,14 @@ def check(args, report):
     macros = [name for name, item in layout.components.items() if cell_kind(cells, item["master"]) == "macro"
               and item["master"] in cells.size]
     core_area = layout.um(core_x1 - core_x0) * layout.um(core_y1 - core_y0)
-    if "CORE_UTILIZATION" in settings:
+    if "DIE_WIDTH" in settings:
+        # A frozen outline: the die must be the one given, whatever the synthesized area
+        frozen = (float(settings["DIE_WIDTH"]), float(settings["DIE_HEIGHT"]))
+        report.check(abs(width - frozen[0]) < 0.0005 and abs(height - frozen[1]) < 0.0005,
+                     f"die {width:.3f} x {height:.3f} um, frozen outline {frozen[0]:.3f} x {frozen[1]:.3f} um")
+        if "CORE_UTILIZATION" in settings:
+            report.say(f"synthesized and scan cells {100.0 * sizing['cell_area_um2'] / core_area:.1f}% of the core")
+    elif "CORE_UTILIZATION" in settings:
         sized = 100.0 * sizing["cell_area_um2"] / core_area
         target = float(settings["CORE_UTILIZATION"])
         report.check(abs(sized - target) <= 1.0,

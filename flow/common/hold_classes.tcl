@@ -21,7 +21,8 @@ proc path_interface {start end} {
     return "results out of tiles"
   }
   if {[string first / $start] < 0} {
-    return "input ports"
+    regsub {\[\d+\]$} $start {} port
+    return "input $port"
   }
   if {[string first / $end] < 0} {
     return "output ports"

@@ -8,8 +8,10 @@ export SHIFT_SDC = constraints/topo_tile_shift.sdc
 export MACRO_LEFS =
 export MACRO_LIBS =
 
-# Cells left out everywhere: those without a scan twin, latches and the platform's congested sizes
-export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*
+# Cells left out everywhere: the flop without a scan twin, the falling-edge flops and the latches. The small xp and
+# x1p sizes stay free: with them the tile's routes had no pin-access or DRC fault and no global-route overflow
+# beyond free tracks (runs/tile-area-1.rst), and they take 9% off synthesis's area
+export DONT_USE_CELLS = DFFHQx4* DFFLQ* DHL* DLL*
 
 # Synthesis
 export SYNTH_VT = LVT RVT SLVT
@@ -20,6 +22,9 @@ export CORE_UTILIZATION = 58
 export DIE_ASPECT_RATIO = 2.0
 export ASPECT_TOLERANCE = 0.02
 export CORE_MARGIN = 1.08
+# Outline frozen at RTL freeze (commit d672826) from the placed cell area at 58%; the floorplan keeps it
+export DIE_WIDTH = 102.06
+export DIE_HEIGHT = 51.03
 export PLACE_SITE = asap7sc7p5t
 export TAP_CELL = TAPCELL_ASAP7_75t_R
 export TAP_DISTANCE = 25

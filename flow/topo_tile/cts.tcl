@@ -47,6 +47,7 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $build_dir/reports/6_cts.skew.rpt
 report_corners 6_cts_tree
+report_hold_classes 6_cts_tree FF $::env(HOLD_MARGIN)
 
 # Repair slew and load, then setup and hold at both corners
 set_dont_touch [get_cells $fixed]

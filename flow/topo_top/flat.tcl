@@ -46,3 +46,22 @@ foreach corner $corners {
   puts "timing of flat: $line"
 }
 close $summary
+
+# Hold at FF through each input of the tiles, the check on the tile's minimum input delays
+set budgets [open $build_dir/reports/flat.tile_inputs.rpt w]
+puts $budgets [format "%-14s %12s  %s" "tile input" "hold FF (ps)" "worst path"]
+foreach port {rst_n obj_valid obj_data ring_rst_n ring_in_valid ring_in_data cfg_apply scan_in} {
+  set pins [get_pins -quiet [lmap tile $tiles { string cat [get_full_name $tile] /$port* }]]
+  if {![llength $pins]} {
+    error "flat: no tile pin $port"
+  }
+  set ends [find_timing_paths -path_delay min -corner FF -through $pins -group_path_count 1]
+  if {![llength $ends]} {
+    error "flat: no hold path through the tiles' $port"
+  }
+  set end [lindex $ends 0]
+  puts $budgets [format "%-14s %12.1f  %s to %s" $port [expr {[$end slack] * 1e12}] \
+    [get_full_name [[[$end path] start_path] pin]] [get_full_name [$end pin]]]
+}
+close $budgets
+
