@@ -24,7 +24,9 @@ export ROUTING_ADJUSTMENT ?= 0.25
 export FILL_CELLS ?= DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*
 export PHYSICAL_CELLS ?= DECAP* FILLER* TAPCELL*
 
-BACKEND_INPUTS := $(COMMON) $(CONSTRAINTS) flow/common/corners.tcl flow/$(LEVEL)/corners.tcl flow/backend.mk tools/backend.mk
+# The blocks' fast timing views, which every stage from the tree on times against beside the slow ones in COMMON
+MACRO_VIEWS := $(subst _ss.lib,_ff.lib,$(MACRO_LIBS))
+BACKEND_INPUTS := $(COMMON) $(CONSTRAINTS) $(MACRO_VIEWS) flow/common/corners.tcl flow/$(LEVEL)/corners.tcl flow/backend.mk tools/backend.mk
 CTS_VARIABLES := PORT_BUFFER CTS_TREE_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 
 .PHONY: cts groute route eco final gds views final-picture

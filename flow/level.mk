@@ -13,7 +13,7 @@ export SYNTH_NETLIST := $(BUILD_DIR)/synth/$(DESIGN_NAME).v
 
 PYTHON ?= python3
 STAGE := $(PYTHON) scripts/stage.py
-COMMON := $(addprefix flow/common/,setup.tcl database.tcl scan.tcl hold_classes.tcl check_case.tcl) flow/$(LEVEL)/config.mk $(ROUTER_SETTINGS)
+COMMON := $(addprefix flow/common/,setup.tcl database.tcl scan.tcl hold_classes.tcl check_case.tcl) flow/$(LEVEL)/config.mk $(ROUTER_SETTINGS) $(MACRO_LIBS)
 CONSTRAINTS := constraints/topo_clocks.sdc constraints/topo_scan_ports.sdc $(wildcard constraints/$(DESIGN_NAME)_*.sdc)
 
 .PHONY: synth synth-variant floorplan place scan slices repair abstract equivalence picture
