@@ -178,11 +178,26 @@ repair cells, own checks and timing against the requirements.
        writes what it changed.
      - ``build/LEVEL/reports/9_eco.changes.rpt``, quoted in ``runs/signoff-1.rst``
    * - C4
-     - The tile's routed utilization is 62.5% of the core against the 58%
-       of the requirements. The outline was frozen at RTL freeze from the
-       placed cell area at 58%, and the clock tree, hold and repair cells
-       add 4.5 points. The locked die area (at most 5,260 µm²) leaves no
-       room to reach 58% without 5.7% less cell area.
-     - low
-     - Open. It is listed in ``signoff/pending`` with its figure.
-     - ``make final-checks`` (fails on it)
+     - The tile's routed utilization was 62.5% of the core against the 58%
+       of the requirements in release 1.0. The don't-use list barred every
+       fractional size, so synthesis built the logic from x1 cells
+       (222 µm² more), and the inputs' zero minimum delays padded hold with
+       519 buffers at the tree.
+     - medium
+     - Fixed in release 1.1: the small sizes are free, since the tile's
+       router showed them clean; each tile input has a minimum input delay
+       from its driver in the top; the floorplan keeps the frozen outline.
+       The tile routes at 57.6%.
+     - ``runs/tile-area-1.rst``; ``make final-checks``; clean-checkout run
+       ``runs/signoff-2.rst``
+   * - C5
+     - The top's stages after the floorplan did not count the tile's timing
+       views among their inputs, so a tile change that kept its outline
+       left the top placed, repaired and routed against the old views until
+       something else changed.
+     - medium
+     - Every stage of a level now hashes the slow views of the blocks
+       inside, and the stages from the tree on the fast views too.
+     - ``flow/level.mk`` (``COMMON``) and ``flow/backend.mk``
+       (``BACKEND_INPUTS``); the top of run ``signoff-2`` was rebuilt from
+       the floorplan on

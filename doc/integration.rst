@@ -282,6 +282,17 @@ scan, 0 to 13   ``scan_in``, ``scan_out``             clk        ``scan_main_*_d
 scan, 14, 15    ``scan_in``, ``scan_out``             ring_clk   fixed                    5,000       5,000
 =============== ===================================== ========== ======================== =========== ===========
 
+From release 1.1 the tile's inputs have minimum input delays above 0, in
+both modes: the tile pads hold only for what its driver in the top cannot
+give. Each is the earliest arrival after the driving register's clock pin
+at FF with the early derate, less the top's 25 ps skew limit (the plan,
+"Timing budgets"): ``obj_valid`` 20 ps, ``obj_data`` 25 ps, ``cfg_apply``
+30 ps, ``rst_n`` 25 ps, ``ring_rst_n`` 20 ps, ``ring_in_valid`` and
+``ring_in_data`` 15 ps, and ``scan_in`` 0 ps. A top that drives a tile
+must give at least these; the tile's timing views carry the hold
+requirement that follows, and ``make flat-top`` writes the hold slack
+through each tile input (``build/top/reports/flat.tile_inputs.rpt``).
+
 Resets
 ------
 

@@ -15,21 +15,28 @@ sdc = ["constraints/topo_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/topo_tile_shift.sdc"]
 
-# Port budgets from the top floorplan: inputs arrive at 55% of the period, outputs leave within 45%
+# Port budgets from the top floorplan: inputs arrive at 55% of the period, outputs leave within 45%. Each input's
+# earliest arrival comes from its driver in the top, as the plan derives it: the driving register's
+# clock-to-output at FF with the early derate and the shortest wire, less the top's 25 ps skew limit
 [[timing.port]]
-name = "obj_*"
+name = "obj_valid"
 modes = ["func"]
-input_ns = [0.0, 0.518]
+input_ns = [0.020, 0.518]
+
+[[timing.port]]
+name = "obj_data*"
+modes = ["func"]
+input_ns = [0.025, 0.518]
 
 [[timing.port]]
 name = "cfg_apply"
 modes = ["func"]
-input_ns = [0.0, 0.518]
+input_ns = [0.030, 0.518]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.518]
+input_ns = [0.025, 0.518]
 
 [[timing.port]]
 name = "res_*"
@@ -50,26 +57,60 @@ output_ns = [0.0, 0.518]
 [[timing.port]]
 name = "ring_in_*"
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.015, 5.0]
 
 [[timing.port]]
 name = "ring_rst_n"
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [0.020, 5.0]
 
 [[timing.port]]
 name = "ring_out_*"
 modes = ["func"]
 output_ns = [0.0, 5.0]
 
-# Every port at half the 10 ns period in scan shift
+# Every port at half the 10 ns period in scan shift, the inputs' earliest arrivals as in the functional mode
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
+
+[[timing.port]]
+name = "obj_valid"
+modes = ["shift"]
+input_ns = [0.020, 5.0]
+
+[[timing.port]]
+name = "obj_data*"
+modes = ["shift"]
+input_ns = [0.025, 5.0]
+
+[[timing.port]]
+name = "cfg_apply"
+modes = ["shift"]
+input_ns = [0.030, 5.0]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["shift"]
+input_ns = [0.025, 5.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["shift"]
+input_ns = [0.015, 5.0]
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["shift"]
+input_ns = [0.020, 5.0]
 
 # Drivers and loads as at the top
 [[timing.port]]
