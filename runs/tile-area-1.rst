@@ -148,7 +148,7 @@ C     2,758.4   56.9%    −28.9 / −2,085 +54.4          2,092 → 0      234
 D     2,792.9   57.6%    −20.5 / −192   +49.5          2,215 → 0      363
 E     2,799.5   57.7%    −20.9 / −166   +37.6          2,226 → 0      364
 F     2,753.0   56.8%    −23.2 / −222   +33.2          2,092 → 0      356
-1.1   2,795.9   57.6%    −20.5 / −161   +42.2          2,264 → 0      372
+1.1   2,790.1   57.5%    −20.5 / −161   +48.7          2,317 → 0      392
 ===== ========= ======== ============== ============== ============== ============
 
 Hold at tree is the worst and total hold slack at FF right after the
@@ -210,12 +210,15 @@ Hold (taken)
     ring_rst_n 20 ps. ``ring_in_valid`` takes ``ring_in_data``'s 15 ps,
     since it leaves the same registers and its 111.6 ps fell to 62.1 ps in
     the rebuilt top (a first try with 85 ps was dropped for that reason
-    before sign-off). The scan inputs keep 0, since the
-    first tile's come straight from the top's ``scan_in`` ports. Run 1.1's
-    tree then misses hold on 298 endpoints by 161 ps in all: 14 scan
-    inputs (−20.5 ps), 174 ``obj_data`` bits (worst +6.4 ps, under the
-    10 ps margin) and 110 scan links. Hold cells fell from 687 (59.3 µm²)
-    to 277 (16.3 µm²).
+    before sign-off). The scan inputs keep 0, since the first tile's come
+    straight from the top's ``scan_in`` ports. Run 1.1's tree then misses
+    hold on 297 endpoints by 161 ps in all: 14 scan inputs (−20.5 ps), 174
+    ``obj_data`` bits (worst +6.4 ps, under the 10 ps margin) and 109 scan
+    links. Hold cells fell from 687 (59.3 µm²) to 264 (15.6 µm²), nearly
+    all ``HB1xp67``. On the rebuilt top, flat timing at FF gives a hold
+    slack of +44.3 ps or more through every tile input but ``scan_in``
+    (+37.6 ps), so the budgets hold with room
+    (``build/top/reports/flat.tile_inputs.rpt``).
 
 Clock gates and tree (measured, not taken)
     Barring ``ICGx*DC`` (run C against B) saved the 27 µm² of upsizing but
@@ -226,8 +229,9 @@ Clock gates and tree (measured, not taken)
 3. Result
 ---------
 
-Run 1.1 (A with the final input delays) routes at 57.6% and ends, after
-the ECO's 67 hold cells, at 57.7% with 2,799.8 µm² of logic, 238 µm² under
-release 1.0, inside 58 ± 1%. The scan swap
+Run 1.1 (A with the final input delays) routes at 57.5% and ends, after
+the ECO's 62 hold cells, at 57.6% with 2,793.7 µm² of logic, 244 µm² under
+release 1.0, inside 58 ± 1%. Sign-off reads setup +59.9 ps at SS and hold
++10.2 ps at FF, and 7.27 mW against 8.15. The scan swap
 (317.6 µm²) and the tree are unchanged. The clean-checkout figures are in
 ``runs/signoff-2.rst``.
