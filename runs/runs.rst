@@ -172,6 +172,66 @@ give the causes and fixes.
      -
      - 0 (deck: 0)
      - both SIGNOFF PASS, release
+   * - ``area-0``
+     - working tree before e5eb7cc
+     - tile
+     - detailed route (scratch build, 4 threads)
+     - +16.9 (flow)
+     - 0
+     -
+     - 52 edges over the adjusted capacity
+     - 0
+     - 1.0's settings in the frozen outline: 3,035.0 µm², 62.5%
+   * - ``area-A``
+     - working tree before e5eb7cc
+     - tile
+     - detailed route (scratch, 4 threads)
+     - +50.6 (flow)
+     - 0
+     -
+     - 350 edges, all with free tracks
+     - 0
+     - small sizes free: 2,810.3 µm², 57.9%
+   * - ``area-B``, ``-C``, ``-F``
+     - working tree before e5eb7cc
+     - tile
+     - detailed route (scratch, 4 threads)
+     - +33.2 to +54.4 (flow)
+     - 0
+     -
+     - 234 to 356 edges, free tracks
+     - 0
+     - effort high, ICG bar: 56.8 to 57.1%, not taken
+   * - ``area-D``, ``-E``
+     - working tree before e5eb7cc
+     - tile
+     - detailed route (scratch, 4 threads)
+     - +37.6 to +49.5 (flow)
+     - 0
+     -
+     - 363, 364 edges, free tracks
+     - 0
+     - input delays; spare slack to area: 57.6%, 57.7%
+   * - ``signoff-2``
+     - b9f3da8
+     - tile, top
+     - clean-checkout sign-off
+     - tile +59.9, top +51.7 (sign-off)
+     - 0
+     - tile +10.2, top +12.2 (sign-off)
+     - tile 392 edges, free tracks
+     - 0 (deck: 0)
+     - both SIGNOFF PASS; tile 57.6%, 2,793.7 µm²; every own check passes
+   * - ``release-1.1``
+     - ef56ac9
+     - tile, top
+     - ``--release`` on ``signoff-2``'s layouts
+     - tile +59.9, top +51.7
+     - 0
+     - tile +10.2, top +12.2
+     -
+     - 0 (deck: 0)
+     - both SIGNOFF PASS, release
 
 Records
 -------
@@ -189,3 +249,7 @@ Records
 * ``runs/signoff-1.rst``: the clean-checkout sign-off, its two attempts,
   worst paths and own checks, and the release runs.
 * ``runs/bench-top-1.rst``: the commit race that the top testbench found.
+* ``runs/tile-area-1.rst``: where the tile's area went in release 1.0, the
+  synthesis settings one at a time, and runs 0 and A to F that recovered it.
+* ``runs/signoff-2.rst``: the clean-checkout sign-off of release 1.1, its
+  figures, worst paths and release runs.
