@@ -138,15 +138,15 @@ analysis, exceptions, drivers and loads as the project's. Every
 ``at_mean_arrival`` call is resolved to a fixed reference pin, so each port delay counts from
 that register's clock arrival, which your timer computes at every corner.
 The pin is chosen once for SS, TT and FF together, and its arrival is
-within 0.5 ps of the mean at each (run ``signoff-1``):
+within 0.5 ps of the mean at each (run ``signoff-2``):
 
 ========= ========== ====================================================== ======= ======= =======
 Block     Clock      Reference pin                                          SS (ps) TT (ps) FF (ps)
 ========= ========== ====================================================== ======= ======= =======
-topo_tile clk        ``u_event_buffer.input_data[45]$_DFF_P_/CLK``          −0.3    +0.1    +0.3
-topo_tile ring_clk   ``u_ring_node.g_window[3].low[0]$_DFF_P_/CLK``         +0.1    +0.1    +0.1
-topo_top  clk        ``u_result.count[88]$_SDFF_PP0_/CLK``                  −0.2    +0.1    +0.1
-topo_top  ring_clk   ``u_ring_master.u_registers.g_prescale[0]``            0.0     −0.1    −0.2
+topo_tile clk        ``u_pair_engine.stage8_partial_lh[9]$_DFF_P_/CLK``     +0.1    +0.1    0.0
+topo_tile ring_clk   ``u_ring_node.g_window[2].low[10]$_DFF_P_/CLK``        −0.1    0.0     +0.2
+topo_top  clk        ``u_counters.rate_after_snapshot[391]$_SDFF_PP0_/CLK`` −0.4    −0.3    −0.1
+topo_top  ring_clk   ``u_ring_master.u_registers.g_prescale[12]``           −0.1    0.0     −0.1
                      ``.factor[21]$_DFF_P_/CLK``
 ========= ========== ====================================================== ======= ======= =======
 
@@ -194,37 +194,41 @@ and you must do the same to time shift mode in an OpenSTA-based timer.
 Results
 -------
 
-On the layouts of run ``signoff-1`` (commit 52b3704), written by
-``make handoff`` at commit a56abec, the read-back passed in all 12
-sessions, and its slack equals sign-off's within 0.6 ps. Port paths
-account for the differences, because sign-off chooses its reference
-register at each corner on its own. The flow's final reports come from the
-router's own timer on its own extraction, and give the tile 23 ps less
-setup slack at SS. The extraction accounts for about 10 ps of that, since
-the read-back gave +30.2 ps with the router's SPEF of run ``route-4`` in
-place of the hand-off SPEF.
+On the layouts of run ``signoff-2`` (commit b9f3da8, release 1.1), written
+by ``make handoff`` at commit ef56ac9, the read-back passed in all 12
+sessions. The top's slack equals sign-off's within 0.6 ps. The tile's
+equals it at SS for setup, and reads 1.0 to 1.3 ps more setup slack at TT
+and FF and 0.8 to 1.5 ps more hold slack at every corner. The tile's worst
+hold paths are its inputs, which since release 1.1 carry minimum input
+delays above 0. The reference registers lie within 0.2 ps of the mean, so
+they do not explain the gap, and its cause was not traced. Time the tile
+by its hand-off SDC alone with 2 ps more hold margin.
+The flow's final reports come from the router's own timer on its own
+extraction (in release 1.0 they gave the tile 23 ps less setup slack at
+SS, about 10 ps of it from the extraction).
 
 ========= ====== ====== ===================== ===================== =====================
 Block     Mode   Corner Read-back setup, hold Sign-off setup, hold  Flow final setup, hold
                         (ps)                  (ps)                  (ps)
 ========= ====== ====== ===================== ===================== =====================
-topo_tile func   SS     +40.1, +27.8          +40.1, +27.8          +16.9, +27.6
-topo_tile func   TT     +187.6, +18.2         +187.0, +18.2
-topo_tile func   FF     +233.0, +9.9          +233.4, +9.7          +227.6, +10.7
-topo_tile shift  SS     +357.1, +27.8         +357.1, +27.8
-topo_tile shift  TT     +554.6, +18.2         +554.6, +18.2
-topo_tile shift  FF     +664.9, +9.9          +664.9, +9.7
-topo_top  func   SS     +71.4, +32.5          +71.4, +32.5          +64.5, +33.1
-topo_top  func   TT     +263.8, +18.7         +263.7, +18.7
-topo_top  func   FF     +293.4, +10.8         +293.8, +10.8         +272.0, +10.9
-topo_top  shift  SS     +227.9, +32.5         +227.9, +32.5
-topo_top  shift  TT     +461.4, +18.7         +461.4, +18.7
-topo_top  shift  FF     +591.5, +10.8         +591.5, +10.8
+topo_tile func   SS     +59.9, +13.1          +59.9, +12.3          +48.7, +18.1
+topo_tile func   TT     +168.7, +11.7         +167.4, +10.2
+topo_tile func   FF     +217.8, +11.8         +216.8, +10.9         +216.7, +12.7
+topo_tile shift  SS     +391.4, +13.1         +391.4, +12.3
+topo_tile shift  TT     +579.9, +11.7         +579.9, +10.2
+topo_tile shift  FF     +687.5, +11.8         +687.5, +10.9
+topo_top  func   SS     +51.7, +36.6          +51.7, +36.6          +39.7, +37.2
+topo_top  func   TT     +252.0, +22.0         +252.6, +22.0
+topo_top  func   FF     +298.3, +12.2         +298.5, +12.2         +265.4, +12.6
+topo_top  shift  SS     +247.7, +36.6         +247.7, +36.6
+topo_top  shift  TT     +464.3, +22.0         +464.3, +22.0
+topo_top  shift  FF     +586.5, +12.2         +586.5, +12.2
 ========= ====== ====== ===================== ===================== =====================
 
 No TNS is negative in any session. The sign-off figures are those of the
-sign-off reports of run ``signoff-1``, and the flow's are
-``BUILD/reports/final.summary.rpt``.
+sign-off reports of run ``signoff-2``, and the flow's are
+``BUILD/reports/final.summary.rpt``. Release 1.0's table is in this
+file's history at commit fd84308.
 
 Manifest
 --------

@@ -13,9 +13,11 @@ specification
 behaviour, and this guide gives what you need to place, power, clock and
 test the block.
 
-Layout figures come from ``signoff-1``, the run from a clean checkout at
-commit 52b3704 that rebuilt and checked both levels
-(``runs/signoff-1.rst``), unless a figure names another run.
+Layout figures come from ``signoff-2``, the run from a clean checkout at
+commit b9f3da8 that rebuilt and checked both levels for release 1.1
+(``runs/signoff-2.rst``), unless a figure names another run. The earliest
+and latest clock sinks and the skews of the top stand as measured on
+release 1.0's layout (``signoff-1``), and were not measured again.
 
 Outline and orientation
 -----------------------
@@ -172,10 +174,10 @@ in the tiles, because the drops of the two levels add. The drop of the
 chip up to the bumps is outside this budget.
 
 ====== ============================== =============================== ======================
-Rail   Top (``signoff-1``, limit 2%)  Tile (``signoff-1``, limit 1%)  Sum (limit 3%)
+Rail   Top (``signoff-2``, limit 2%)  Tile (``signoff-2``, limit 1%)  Sum (limit 3%)
 ====== ============================== =============================== ======================
-VDD    0.93% (6.52 mV)                0.41% (2.88 mV)                 1.34%
-VSS    0.70% (4.91 mV)                0.38% (2.63 mV)                 1.08%
+VDD    0.85% (5.98 mV)                0.48% (3.36 mV)                 1.33%
+VSS    0.83% (5.81 mV)                0.32% (2.21 mV)                 1.15%
 ====== ============================== =============================== ======================
 
 Clocks
@@ -204,7 +206,8 @@ early and late derates on cells and nets.
 The clock trees of the top are built from its ``clk`` and ``ring_clk``
 pins, and the tree of ``clk`` was balanced against the tiles' insertion
 delay from their timing views. The table gives the insertion delay from
-each clock pin as measured on the routed layout of ``signoff-1``. The
+each clock pin as measured on the routed layout of ``signoff-2`` (mean
+arrivals) and ``signoff-1`` (earliest and latest sinks). The
 mean arrival is that of the rising edge at the registers of the top
 itself, as sign-off computed it. The earliest and latest sinks include
 the tiles' internal insertion delay and take the early and late derates,
@@ -215,20 +218,21 @@ minimum of this table side by side.
 ========== ======= ========================== ===============================
 Clock      Corner  Mean arrival (ps)          Earliest to latest sink (ps)
 ========== ======= ========================== ===============================
-clk        SS      435.8                      384.7 to 499.1
-clk        TT      328.2
-clk        FF      267.5                      234.2 to 299.3
-ring_clk   SS      458.3                      392.6 to 485.1
-ring_clk   TT      349.2
-ring_clk   FF      287.1                      246.6 to 303.3
+clk        SS      434.9                      384.7 to 499.1
+clk        TT      326.2
+clk        FF      264.9                      234.2 to 299.3
+ring_clk   SS      450.7                      392.6 to 485.1
+ring_clk   TT      343.1
+ring_clk   FF      282.3                      246.6 to 303.3
 ========== ======= ========================== ===============================
 
-In the same run the skew of ``clk`` at the top was 51.6 ps at SS, 35.4 ps
+In run ``signoff-1`` the skew of ``clk`` at the top was 51.6 ps at SS, 35.4 ps
 at TT and 27.1 ps at FF, and the skew between the registers at the ports
 was 27.4 ps at SS, 18.1 ps at TT and 12.2 ps at FF. The worst clock pin
 slew was 26.0 ps at TT.
-Inside the tile the mean arrival of ``clk`` is 157.8 ps at SS, and its skew
-is 14.4 ps at SS, 10.2 ps at TT and 9.1 ps at FF.
+In run ``signoff-2`` the skew of ``clk`` at the top is 44.4 ps at SS.
+Inside the tile the mean arrival of ``clk`` is 155.0 ps at SS, 114.8 ps at
+TT and 92.4 ps at FF, and its skew 13.3 ps at SS.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -388,7 +392,7 @@ its domain to ``scan_out[j]``. The reset synchronizers are the only
 registers outside the chains.
 
 The lengths were traced on the routed netlists and shifted through each
-chain by ``make own-checks`` (``signoff-1``):
+chain by ``make own-checks`` (``signoff-2``, the same as in ``signoff-1``):
 
 ========== ========== ============ ================== =================
 Chains     Clock      Tile flops   Flops of the top   Top chain length
