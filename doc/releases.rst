@@ -1,6 +1,93 @@
 Releases
 ========
 
+1.1
+---
+
+Release 1.1 is commit ef56ac9: the layouts of the clean-checkout run
+``signoff-2`` (``runs/signoff-2.rst``), built from the frozen RTL of commit
+d672826 with the flow of commit b9f3da8 (ef56ac9 adds only guide text), and released by
+``signoff run signoff/NAME.toml --release`` at both levels on those
+layouts. It is an area release of the tile: the RTL, the outline and die,
+the uncertainties, derates and the top's port budgets, full scan, clock
+gating, the slices, pin edges and routing layers are those of 1.0.
+
+Release 1.1 is signed off as a whole: both levels pass the release bars,
+and every one of the project's own checks passes, so ``signoff/pending``
+is empty.
+
+What changed against 1.0:
+
+* the tile's don't-use list frees the small xp and x1p sizes (among them
+  ``HAxp5``, ``MAJIxp5``, ``XOR2xp5``, ``NAND2xp5``, ``AOI21xp5`` and the
+  delay cells), which the tile's router routes clean; synthesis gives
+  2,295.7 µm² against 2,518.1;
+* each tile input has a minimum input delay from its driver in the top
+  (20 to 30 ps on the bus and reset, 15 to 20 ps on the ring, 0 on scan),
+  derived in the plan and checked by flat timing; the tile's hold cells
+  fell from 687 to 264;
+* the floorplan keeps the frozen outline instead of sizing it, and its
+  check fails any other die;
+* every stage of a level counts the blocks' timing views among its inputs,
+  so the top was rebuilt from the floorplan on against the new tile.
+
+============ ======================= ==========================================
+Level        Release verdict         Sign-off figures (1.0 in brackets)
+============ ======================= ==========================================
+topo_tile    SIGNOFF PASS, release   utilization 57.6% (62.5%), 2,793.7 µm² of
+                                     cells (3,037.9), setup +59.9 ps (+40.1),
+                                     hold +10.2 ps (+9.7), IR 0.48% (0.41%),
+                                     7.27 mW (8.15)
+topo_top     SIGNOFF PASS, release   setup +51.7 ps (+71.4), hold +12.2 ps
+                                     (+10.8), IR 0.85% (0.93%), 119.3 mW
+                                     (133.4), 31,952 logic cells (30,829)
+============ ======================= ==========================================
+
+The top's setup slack fell by 20 ps and it gained 1,123 repair cells (381
+more setup buffers, 137 slew buffers and 123 hold cells) against the new
+tile's views; its worst path is still the trigger into the rate counters.
+Flat timing gives setup +39.7 ps at SS and hold +12.6 ps at FF, and at
+least +37.6 ps of hold through every tile input.
+
+For integration, against 1.0: the tile's pins, outline and views keep
+their names; the tile's inputs now need the minimum arrivals above, which
+the top meets with +37.6 ps or more; the top's outline, pins and port
+budgets are unchanged; the mean clock arrival at the top's registers is
+434.9 ps at SS and 264.9 ps at FF (1.0: 435.8 and 267.5 ps).
+
+Known weaknesses:
+
+* crosstalk is not analysed, and the router's crosstalk cures are off at
+  the top;
+* flat timing reads the tile's worst path 20 ps worse than sign-off, from
+  the router's timer and extraction;
+* the tile's utilization is 0.6 points above the lower edge of its range;
+* about 390 input bits of the top carry hold cells, which the top's 0 ps
+  input budget and the derates require;
+* sign-off's DRC samples windows, and ASAP7 has no LVS deck;
+* two mutants of the top survive, which no allowed input can show;
+* the tile's hand-off SDC reads hold 0.8 to 1.5 ps better than sign-off
+  (``runs/signoff-2.rst``).
+
+Rebuilding a release
+--------------------
+
+A release is rebuilt from its commit alone, with the tools of this
+machine::
+
+    git clone REPOSITORY topo && cd topo && git checkout COMMIT
+    make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8 TOP_SIGNOFF_THREADS=8
+
+The thread count is part of every stage's inputs, and 8 is the count that
+both releases were built with; another count gives another layout. Release
+1.0's layouts were rebuilt from a fresh clone at fd84308 with an empty
+``build/`` in this release's work (``make gds-top views-top
+FLOW_THREADS=8``, the layout part of ``make signoff``; its sign-off was not
+run again): the final DEFs, netlists and SPEFs of both levels and the
+tile's LEF and Liberty views came out byte for byte those of run
+``signoff-1``, and both GDS files with the same geometry by KLayout's
+layout comparison, differing only in their date stamps.
+
 1.0
 ---
 
