@@ -2,7 +2,7 @@
 
 ifeq ($(LEVEL),topo_top)
 
-.PHONY: bumps flat port-budgets
+.PHONY: bumps flat port-budgets crosstalk-flat
 
 # Feed points of the grid, held against the sign-off configuration
 bumps: floorplan
@@ -14,6 +14,17 @@ flat: final
 	  --inputs $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(TILE_NETLIST) $(TILE_SPEF) $(CONSTRAINTS) flow/$(LEVEL)/flat.tcl \
 	  --outputs $(BUILD_DIR)/reports/flat.summary.rpt -- \
 	  $(PNR_RUN) flow/$(LEVEL)/flat.tcl
+
+# Flat timing on the crosstalk bound, the tiles' own wires read into each copy, and hold through each tile input.
+# It runs in the router's timer, because OpenSTA keeps one parasitics file a side and drops the top's wires when
+# it reads a tile's into a copy
+XTALK_FLAT_RUN = $(PNR_RUN)
+TILE_INPUTS := rst_n obj_valid obj_data ring_rst_n ring_in_valid ring_in_data cfg_apply scan_in
+
+crosstalk-flat:
+	$(PYTHON) scripts/crosstalk.py --name flat $(XTALK_ARGS) --timer "$(XTALK_FLAT_RUN)" --jobs 2 --block-master $(TILE_MASTER) \
+	  --block-netlist $(TILE_NETLIST) --block-spef $(TILE_SIGNOFF_DIR)/parasitics/SS.spef --block-inputs $(TILE_INPUTS) \
+	  --out $(BUILD_DIR)/crosstalk_flat
 
 # Earliest arrival at the tiles' inputs in the routed top, in each mode, for the tile's minimum input delays
 port-budgets: final
