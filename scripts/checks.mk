@@ -76,13 +76,18 @@ FINAL_TOP_REPORTS := build/top/reports
 TOP_CHANNEL := --max-channel 10
 TOP_STRAPS := --supply-straps M8 M9
 
+# The clock rule of double spacing on every routing layer of each level
+CLOCK_RULE_CHECK = $(PYTHON) scripts/check_clock_rule.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  --rule clock_double_spacing
+
 .PHONY: final-checks final-checks-tile final-checks-top
 .PHONY: final-floorplan-tile final-slices-tile final-vt-share-tile final-floorplan-top final-vt-share-top
+.PHONY: final-clock-rule-tile final-clock-rule-top
 
 final-checks: final-checks-tile final-checks-top
 
 # Tile
-final-checks-tile: final-floorplan-tile final-slices-tile final-vt-share-tile
+final-checks-tile: final-floorplan-tile final-slices-tile final-vt-share-tile final-clock-rule-tile
 
 final-floorplan-tile:
 	$(PYTHON) scripts/check_floorplan.py --level topo_tile --def $(FINAL_TILE_DEF) --final \
@@ -96,8 +101,11 @@ final-vt-share-tile:
 	$(PYTHON) scripts/check_vt_share.py $(FINAL_TILE_NETLIST) --settings flow/topo_tile/config.mk \
 	  --report $(FINAL_TILE_REPORTS)/final_vt_share.rpt
 
+final-clock-rule-tile:
+	$(CLOCK_RULE_CHECK) --def $(FINAL_TILE_DEF) --layers M1 M2 M3 M4 M5 M6 --report $(FINAL_TILE_REPORTS)/final_clock_rule.rpt
+
 # Top
-final-checks-top: final-floorplan-top final-vt-share-top
+final-checks-top: final-floorplan-top final-vt-share-top final-clock-rule-top
 
 final-floorplan-top:
 	$(PYTHON) scripts/check_floorplan.py --level topo_top --def $(FINAL_TOP_DEF) --final \
@@ -106,3 +114,6 @@ final-floorplan-top:
 final-vt-share-top:
 	$(PYTHON) scripts/check_vt_share.py $(FINAL_TOP_NETLIST) --settings flow/topo_top/config.mk \
 	  --report $(FINAL_TOP_REPORTS)/final_vt_share.rpt
+
+final-clock-rule-top:
+	$(CLOCK_RULE_CHECK) --def $(FINAL_TOP_DEF) --layers M1 M2 M3 M4 M5 M6 M7 --report $(FINAL_TOP_REPORTS)/final_clock_rule.rpt

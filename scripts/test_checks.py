@@ -7,6 +7,7 @@ import subprocess
 import sys
 
 ROUTER = shlex.split(os.environ.get("PNR_COMMAND", "")) + ["flow/common/check_case.tcl"]
+TECH_LEF = os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"), "lef", "asap7_tech_1x_201209.lef")
 
 CASES = [
     ("floorplan good case", 0, None,
@@ -53,6 +54,27 @@ CASES = [
     ("final slices renamed register case", 1, ["1 not found", "FAIL, 1 sited registers missing from the layout",
                                                "without a site, such as u_matrix.mass_a\\[2\\]_1"],
      ["scripts/check_slices.py", "--def", "tests/cases/flow_slices_final_renamed.def", "--sites", "tests/cases/flow_slices_sites.csv"]),
+    ("clock rule good case", 0, ["pass, 2 of 2 clock nets carry clock_double_spacing", "pass, M3 spacing 0.036 um"],
+     ["scripts/check_clock_rule.py", "--def", "tests/cases/flow_clock_rule_good.def", "--lef", TECH_LEF,
+      "--rule", "clock_double_spacing", "--layers", "M1", "M2", "M3", "M4"]),
+    ("clock rule bad case", 1, ["FAIL, M3 spacing 0.018 um under the rule", "FAIL, 1 of 2 clock nets carry clock_double_spacing, such as clknet_0"],
+     ["scripts/check_clock_rule.py", "--def", "tests/cases/flow_clock_rule_bad.def", "--lef", TECH_LEF,
+      "--rule", "clock_double_spacing", "--layers", "M1", "M2", "M3", "M4"]),
+    ("clock rule missing rule case", 1, ["FAIL, rule clock_spacing not defined in the layout"],
+     ["scripts/check_clock_rule.py", "--def", "tests/cases/flow_clock_rule_good.def", "--lef", TECH_LEF,
+      "--rule", "clock_spacing", "--layers", "M1"]),
+    ("coupling copy good case", 0, ["2 coupling entries, coupling 44.4% of wire capacitance"],
+     ["scripts/coupling_spef.py", "tests/cases/flow_spef_good.spef", "--factor", "2", "--out", "build/check_cases/coupling_x2.spef"]),
+    ("coupling copy without coupling case", 1, ["no coupling capacitance in the file"],
+     ["scripts/coupling_spef.py", "tests/cases/flow_spef_no_coupling.spef", "--factor", "2", "--out", "build/check_cases/coupling_none.spef"]),
+    ("crosstalk bound missing report case", 1, ["FAIL: missing report build/check_cases/crosstalk/bound/func_"],
+     ["scripts/crosstalk.py", "--name", "tile", "--design", "flow_block", "--netlist", "tests/cases/flow_vt_final_good.v",
+      "--spef", "tests/cases/flow_spef_good.spef", "--sdc", "func=constraints/topo_tile_func.sdc", "--timer", "true",
+      "--jobs", "1", "--out", "build/check_cases/crosstalk"]),
+    ("crosstalk bound without coupling case", 1, ["FAIL: tests/cases/flow_spef_no_coupling.spef: no coupling capacitance in the file"],
+     ["scripts/crosstalk.py", "--name", "tile", "--design", "flow_block", "--netlist", "tests/cases/flow_vt_final_good.v",
+      "--spef", "tests/cases/flow_spef_no_coupling.spef", "--sdc", "func=constraints/topo_tile_func.sdc", "--timer", "true",
+      "--jobs", "1", "--out", "build/check_cases/crosstalk"]),
     ("vt share bad case", 1, ["FAIL, SLVT 30.0% of 10 cells"],
      ["scripts/check_vt_share.py", "tests/cases/flow_vt_bad.v", "--max", "28"]),
     ("final vt share good case", 0, ["left out: 2 flow_block blocks, 4 taps, fillers and decaps", "SLVT 25.0% of 4 cells, limit 28%"],
@@ -69,6 +91,7 @@ CASES = [
 
 
 def main():
+    os.makedirs("build/check_cases", exist_ok=True)
     passed = 0
     failed = 0
     for name, status, phrases, command in CASES:

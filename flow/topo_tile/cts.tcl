@@ -38,7 +38,11 @@ puts "cts: $buffered input ports buffered"
 set_wire_rc -clock -layer M5
 
 # Build both trees, gated branches balanced against the free ones
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) {*}$::env(CTS_TREE_ARGS)
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -apply_ndr none {*}$::env(CTS_TREE_ARGS)
+
+# Route every clock net with double spacing
+source $::env(FLOW_DIR)/common/clock_rule.tcl
+apply_clock_rule $::env(CLOCK_RULE)
 
 # Time the ports against the built tree
 set ::clock_tree_built 1

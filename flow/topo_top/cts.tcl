@@ -46,7 +46,11 @@ puts "cts: $buffered ports buffered, [llength [lsort -unique $kept]] port buffer
 set_wire_rc -clock -layer M5
 
 # Build both trees, the tiles' clock pins balanced by the insertion delay of their timing views
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) {*}$::env(CTS_TREE_ARGS)
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -apply_ndr none {*}$::env(CTS_TREE_ARGS)
+
+# Route every clock net with double spacing
+source $::env(FLOW_DIR)/common/clock_rule.tcl
+apply_clock_rule $::env(CLOCK_RULE)
 
 # Find the runs of top flops of a chain behind the tile that it leaves last
 proc chain_tail_runs {chain} {
