@@ -98,11 +98,21 @@ include tools/tools.mk
 include scripts/checks.mk
 include flow/backend_targets.mk
 
-# Every level from a clean checkout to GDS, the sign-off runs and the own checks.
+# Timing on the crosstalk bound of both levels and flat, from sign-off's extraction
+.PHONY: crosstalk crosstalk-tile crosstalk-top
+crosstalk: crosstalk-tile crosstalk-top crosstalk-flat
+
+crosstalk-tile:
+	$(TILE) crosstalk
+
+crosstalk-top crosstalk-flat: crosstalk-%:
+	$(TOP) crosstalk$(subst -top,,-$*)
+
+# Every level from a clean checkout to GDS, the sign-off runs, the crosstalk bound and the own checks.
 # Each part runs even when an earlier one fails, and the target fails if any did.
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory -k signoff-tile signoff-top flat-top \
+	$(MAKE) --no-print-directory -k signoff-tile signoff-top flat-top crosstalk \
 	  own-checks final-checks SCAN_TILE_NETLIST=build/tile/final.v SCAN_TOP_NETLIST=build/top/final.v
 
 # Hand-off views of both levels

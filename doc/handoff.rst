@@ -57,7 +57,7 @@ File                            Contents                                     Wri
                                 ones too, and the ``VDD`` and ``VSS``        ``flow/common/handoff/netlist.tcl`` (router)
                                 connections, for LVS and power-aware checks
 ``DESIGN.spef``                 parasitics of the routed wires, for SS, TT   ``extract_parasitics`` in
-                                and FF alike                                 ``flow/common/handoff/spef.tcl`` (OpenROAD)
+                                and FF alike                                 ``flow/common/extract.tcl`` (OpenROAD)
 ``DESIGN_func.sdc``,            constraints of the functional and scan       ``write_sdc`` in ``flow/common/handoff/sdc.tcl``
 ``DESIGN_shift.sdc``            shift modes                                  (router), one session a mode
 ``reports/DESIGN_MODE_CORNER``  read-back of one mode at one corner, with    ``flow/common/handoff/check.tcl`` (``sta``)

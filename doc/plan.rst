@@ -142,6 +142,14 @@ tree, balanced against the tiles' insertion delay from their timing views.
 the test enable on ``scan_en``) sit at each pipeline unit, each matrix bank,
 the active configuration and each shadow group.
 
+Every clock net of both levels, from the clock port through the trunks
+and the clock gates to the leaf nets at the registers, is routed under a
+non-default rule of double spacing on every layer (``clock_double_spacing``),
+on M4 to M6 in the tile and M4 to M7 in the top, where the trunks run. A
+leaf net's last microns at the register pins still run on M1 to M3 among
+signal wires, so the rule does not remove the coupling of the clock wires.
+Double width was not tried.
+
 Each external reset passes a two-stage synchronizer and a registered reset
 tree to the tiles, whose resets are synchronous. The two reset
 synchronizers are the only registers with an asynchronous clear.
@@ -232,6 +240,66 @@ derivation: it reports the worst hold slack through each tile input
 The critical paths are the cosh table into the multiply and the nine
 matrix reads into the triple and quad adders. Both are pipelined in the RTL
 until placed timing at SS is within 5% of the period.
+
+Crosstalk bound
+---------------
+
+Sign-off times every wire with its coupling capacitance to ground at its
+extracted value, as if no neighbour ever switched. The crosstalk bound
+takes sign-off's own extraction of the final layout (one SPEF at every
+corner) and scales its coupling entries in two copies: times 0 for early
+arrivals and times 2 for late ones, with each net's total changed to
+match. The timer reads the first copy for the min side and the second for
+the max side, so that in a setup check the data path and the launch clock
+take the late copy and the capture clock the early one, and in a hold check
+the other way round. This is the worst case: every neighbour switches
+against the victim within the same transition, or with it. A timing-window
+analysis would give less, and no tool on hand does one.
+
+The bound is timed at SS, TT and FF, in both modes, on each level alone and
+flat, with ``scripts/crosstalk.py`` (``make crosstalk``, part of
+``make signoff``). A level alone runs in OpenSTA, which gives sign-off's
+nominal figures exactly on the same files. Flat timing reads the top's
+copies and each tile's copies into its instances, and runs in the router's
+timer, because OpenSTA keeps one parasitics file a side and drops the top's
+wires when it reads a tile's into an instance. Hold on the bound must be at
+least 0 everywhere, and the target fails otherwise. Setup on the bound is
+reported.
+
+The bound leaves out three things:
+
+* the coupling between the top's wires and the tiles' own wires, which
+  neither extraction sees, because each level's extraction treats the
+  other as an obstruction;
+* glitch noise on quiet nets, which can flip a register or a clock gate
+  without any path being slow;
+* the common-path credit on the clock tree, which the timer still gives,
+  since the shared part of a launch and a capture clock cannot be early and
+  late at once.
+
+Ports keep their sign-off budgets. A port's delay is given against a
+register whose clock arrival is nearest the mean, so on the bound the
+reference takes the same copy as a launch clock: the late copy for setup,
+the early one for hold. This is the pessimistic reading. The block's own
+tree is slowed at capture and sped up at the reference, although the
+integrator's launch does not move with this block's coupling. Flat timing
+judges paths that start at registers. Its mean clock arrival for the top's
+ports would be taken over the tiles' registers too, and the top's own
+timing, which sets those ports' reference the way sign-off does, judges
+them.
+
+The flow cures hold on the bound at its cause. Every clock net carries the
+double-spacing rule. The routed repair (``9_eco``) extracts the routed
+database in OpenROAD as sign-off does, with the kit's rules and via
+resistances, rather than with the router's own extraction, which sees
+about half of sign-off's coupling (7.8 against 13.9 pF in the tile of
+release 1.1). It reads the two copies, repairs setup with a 10 ps margin
+and hold with a 5 ps margin at SS and FF, reroutes the changed nets, and
+does it again on the rerouted database, since each reroute moves the
+coupling. The top's repair times each tile by views written on the tile's
+own bound (``topo_tile_bound_*.lib``), so that a path into a tile sees the
+tile's clock slowed and its data sped up. Sign-off still reads the nominal
+views.
 
 RTL freeze
 ----------

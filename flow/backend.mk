@@ -14,9 +14,20 @@ export CTS_MAX_SINK_SLEW ?= 60
 # Repair after the tree and at global route, margins in ps and in percent of the limits
 export SETUP_MARGIN ?= 10
 export HOLD_MARGIN ?= 10
+export ROUTED_SETUP_MARGIN ?= 10
 export ROUTED_HOLD_MARGIN ?= 5
 export SLEW_MARGIN ?= 10
 export CAP_MARGIN ?= 10
+
+# Clock nets, each with a rule of double spacing
+export CLOCK_RULE ?= clock_double_spacing
+
+# Extraction as sign-off extracts, in OpenROAD
+EXTRACT_RUN = openroad -no_splash -no_init -threads $(FLOW_THREADS) -exit
+
+# Crosstalk bound: coupling capacitance on early and late arrivals
+export COUPLING_EARLY ?= 0
+export COUPLING_LATE ?= 2
 
 # Routing
 export CLOCK_ROUTING_LAYERS ?= M4-M6
@@ -26,10 +37,10 @@ export PHYSICAL_CELLS ?= DECAP* FILLER* TAPCELL*
 
 # The blocks' fast timing views, which every stage from the tree on times against beside the slow ones in COMMON
 MACRO_VIEWS := $(subst _ss.lib,_ff.lib,$(MACRO_LIBS))
-BACKEND_INPUTS := $(COMMON) $(CONSTRAINTS) $(MACRO_VIEWS) flow/common/corners.tcl flow/$(LEVEL)/corners.tcl flow/backend.mk tools/backend.mk
-CTS_VARIABLES := PORT_BUFFER CTS_TREE_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
+BACKEND_INPUTS := $(COMMON) $(CONSTRAINTS) $(MACRO_VIEWS) flow/common/corners.tcl flow/common/clock_rule.tcl flow/$(LEVEL)/corners.tcl flow/backend.mk tools/backend.mk
+CTS_VARIABLES := PORT_BUFFER CLOCK_RULE CTS_TREE_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
 
-.PHONY: cts groute route eco final gds views final-picture
+.PHONY: cts groute route eco final gds views final-picture crosstalk
 
 # Clock trees, repair at both corners
 cts: repair
@@ -55,13 +66,20 @@ route: groute
 	  --outputs $(BUILD_DIR)/8_route.def $(BUILD_DIR)/8_route.spef -- \
 	  $(PNR_RUN) flow/$(LEVEL)/route.tcl
 
-# Hold repair on the extracted wires of the routed database
+# Repair on the routed database in rounds, each extracted as sign-off extracts it and timed on the crosstalk bound,
+# with the blocks inside timed by their views on the bound
+ECO_ROUNDS ?= 2
+ECO_MACRO_LIBS = $(subst _ss.lib,_bound_ss.lib,$(MACRO_LIBS))
+
 eco: route
 	$(STAGE) $(BUILD_DIR)/stamps/eco --log $(BUILD_DIR)/logs/9_eco.log \
-	  --inputs $(BUILD_DIR)/8_route.def $(BUILD_DIR)/8_route.spef $(BACKEND_INPUTS) flow/common/eco.tcl flow/$(LEVEL)/eco.tcl \
-	  --variables ROUTED_HOLD_MARGIN FILL_CELLS HOLD_CELLS \
+	  --inputs $(BUILD_DIR)/8_route.def $(BACKEND_INPUTS) $(ECO_MACRO_LIBS) $(subst _ss.lib,_ff.lib,$(ECO_MACRO_LIBS)) \
+	    flow/common/extract.tcl scripts/coupling_spef.py scripts/eco_rounds.py flow/common/eco.tcl flow/$(LEVEL)/eco.tcl \
+	  --variables ECO_ROUNDS ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS HOLD_CELLS COUPLING_EARLY COUPLING_LATE \
 	  --outputs $(BUILD_DIR)/9_eco.def -- \
-	  $(PNR_RUN) flow/$(LEVEL)/eco.tcl
+	  env MACRO_LIBS="$(ECO_MACRO_LIBS)" $(PYTHON) scripts/eco_rounds.py --build $(BUILD_DIR) --rounds $(ECO_ROUNDS) \
+	    --early $(COUPLING_EARLY) --late $(COUPLING_LATE) --lefs "$(GDS_LEFS)" \
+	    --extract "$(EXTRACT_RUN) flow/common/extract.tcl" --repair "$(PNR_RUN) flow/$(LEVEL)/eco.tcl"
 
 # Final database, netlist, parasitics and reports
 final: eco
@@ -83,15 +101,36 @@ gds: final
 	  $(GDS_PYTHON) scripts/gds_merge.py --def $(BUILD_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --top $(DESIGN_NAME) --out $(BUILD_DIR)/final.gds
 
-# Abstract and one timing view a corner, each corner in a session of its own
+# Abstract and one timing view a corner, each corner in a session of its own, on the nominal wires and on the
+# crosstalk bound of sign-off's extraction; the level above times its routed repair on the second
 VIEW_CORNERS ?= SS TT FF
+VIEW_FILES = $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN_NAME)_$(1)$(shell echo $(corner) | tr A-Z a-z).lib)
 
 views: final
 	$(STAGE) $(BUILD_DIR)/stamps/views --log $(BUILD_DIR)/logs/11_views.log \
 	  --inputs $(BUILD_DIR)/final.def $(BUILD_DIR)/final.spef $(COMMON) $(CONSTRAINTS) flow/$(LEVEL)/views.tcl \
-	  --variables VIEW_CORNERS \
-	  --outputs $(BUILD_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/$(DESIGN_NAME)_$(shell echo $(corner) | tr A-Z a-z).lib) -- \
-	  sh -c "$(foreach corner,$(VIEW_CORNERS),FLOW_CORNER=$(corner) $(PNR_RUN) flow/$(LEVEL)/views.tcl &&) true"
+	    flow/common/extract.tcl scripts/coupling_spef.py \
+	  --variables VIEW_CORNERS COUPLING_EARLY COUPLING_LATE \
+	  --outputs $(BUILD_DIR)/$(DESIGN_NAME).lef $(call VIEW_FILES,) $(call VIEW_FILES,bound_) -- \
+	  sh -c "env EXTRACT_LEFS='$(GDS_LEFS)' EXTRACT_DEF=$(BUILD_DIR)/final.def EXTRACT_SPEF=$(BUILD_DIR)/final.signoff.spef \
+	    $(EXTRACT_RUN) flow/common/extract.tcl && \
+	    $(PYTHON) scripts/coupling_spef.py $(BUILD_DIR)/final.signoff.spef \
+	    --factor $(COUPLING_EARLY) --out $(BUILD_DIR)/final.early.spef --factor $(COUPLING_LATE) --out $(BUILD_DIR)/final.late.spef && \
+	    $(foreach corner,$(VIEW_CORNERS),FLOW_CORNER=$(corner) $(PNR_RUN) flow/$(LEVEL)/views.tcl && \
+	    FLOW_CORNER=$(corner) VIEW_READING=bound $(PNR_RUN) flow/$(LEVEL)/views.tcl &&) true"
+
+# Timing on the crosstalk bound of sign-off's extraction of the final layout, each mode and corner
+XTALK_RUN = sta -no_splash -exit
+SIGNOFF_DIR ?= build/signoff/$(BUILD_NAME)_full
+TILE_SIGNOFF_DIR ?= build/signoff/tile_full
+XTALK_JOBS ?= 6
+XTALK_ARGS = --design $(DESIGN_NAME) --netlist $(BUILD_DIR)/final.v --spef $(SIGNOFF_DIR)/parasitics/SS.spef \
+  --sdc func=$(FUNC_SDC) --sdc shift=$(SHIFT_SDC) --early $(COUPLING_EARLY) --late $(COUPLING_LATE) \
+  --timer "$(XTALK_RUN)" --jobs $(XTALK_JOBS)
+
+crosstalk:
+	$(PYTHON) scripts/crosstalk.py --name $(BUILD_NAME) $(XTALK_ARGS) --def $(BUILD_DIR)/final.def \
+	  --macro-libs $(MACRO_LIBS) --nominal func:SS func:FF --out $(BUILD_DIR)/crosstalk
 
 # Picture of the routed level
 final-picture:

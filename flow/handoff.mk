@@ -43,7 +43,7 @@ handoff-abstract: handoff-copy
 # Extract the parasitics as sign-off does, in OpenROAD from the final DEF
 handoff-spef: handoff-copy
 	@echo "hand-off of $(DESIGN_NAME): extracting $(HANDOFF_SPEF)"
-	$(call logged,$(HANDOFF_WORK)/$(DESIGN_NAME)_spef.log,openroad -no_splash -threads $(FLOW_THREADS) -exit flow/common/handoff/spef.tcl)
+	$(call logged,$(HANDOFF_WORK)/$(DESIGN_NAME)_spef.log,env EXTRACT_LEFS='$(GDS_LEFS)' EXTRACT_DEF=$(BUILD_DIR)/final.def EXTRACT_SPEF=$(HANDOFF_SPEF) $(EXTRACT_RUN) flow/common/extract.tcl)
 
 # Write the netlist with taps, fillers, decaps and supplies
 handoff-netlist: handoff-copy

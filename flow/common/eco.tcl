@@ -9,7 +9,8 @@ proc net_pins {} {
     }
     set terms {}
     foreach iterm [$net getITerms] {
-      lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[join [[$iterm getInst] getLocation] ,]"
+      set inst [$iterm getInst]
+      lappend terms "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]:[[$inst getMaster] getName]"
     }
     dict set pins [$net getName] [lsort $terms]
   }
@@ -36,19 +37,29 @@ proc corner_slacks {} {
   return [join $slacks ", "]
 }
 
-# Repair hold on the extracted wires, and reroute the nets whose pins changed or moved between the fill
-proc routed_hold_repair {margin} {
+# Read the crosstalk bound of a routed stage: coupling scaled down on early arrivals and up on late ones
+proc read_bound_parasitics {stage} {
+  foreach corner $::corners {
+    read_spef -corner $corner -min $::build_dir/$stage.early.spef
+    read_spef -corner $corner -max $::build_dir/$stage.late.spef
+  }
+}
+
+# Repair setup and hold on the bound, and reroute the nets whose pins, places or cells changed between the fill
+proc routed_repair {source target setup_margin margin} {
   set block [ord::get_db_block]
-  read_spef $::build_dir/8_route.spef
-  report_corners 9_eco_before
-  report_hold_classes 9_eco_before FF $margin
+  read_bound_parasitics $source
+  report_corners ${target}_before
+  report_hold_classes ${target}_before FF $margin
   set before_slacks [corner_slacks]
   set before_cells [logic_cells]
   set before [net_pins]
 
   remove_fillers
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   repair_timing -hold -hold_margin $margin
   detailed_placement
+  set repaired_slacks [corner_slacks]
   set after [net_pins]
 
   set touched {}
@@ -67,22 +78,23 @@ proc routed_hold_repair {margin} {
   global_connect
   check_placement -verbose
   if {[llength $touched] > 0} {
-    global_route -congestion_report_file $::build_dir/reports/9_eco.congestion.rpt
+    global_route -congestion_report_file $::build_dir/reports/$target.congestion.rpt
     detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-      -output_drc $::build_dir/reports/9_eco.drc.rpt
+      -output_drc $::build_dir/reports/$target.drc.rpt
   }
-  check_antennas -report_file $::build_dir/reports/9_eco.antenna.rpt
-  save_stage 9_eco
+  check_antennas -report_file $::build_dir/reports/$target.antenna.rpt
+  save_stage $target
 
-  # Time the result on its own extraction, after the database is saved, because extraction drops the router's patches
+  # Time the result on the router's own extraction, after the database is saved, because extraction drops the router's patches
   extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
-  report_corners 9_eco
-  set report [open $::build_dir/reports/9_eco.changes.rpt w]
-  puts $report "hold margin: $margin ps"
+  report_corners $target
+  set report [open $::build_dir/reports/$target.round.rpt w]
+  puts $report "setup margin: $setup_margin ps, hold margin: $margin ps, on the crosstalk bound"
   puts $report "logic cells before: $before_cells, after: [logic_cells]"
   puts $report "nets rerouted: [llength $touched]"
-  puts $report "slack before: $before_slacks"
-  puts $report "slack after: [corner_slacks]"
+  puts $report "slack on the bound before: $before_slacks"
+  puts $report "slack on the bound after the repair, before rerouting: $repaired_slacks"
+  puts $report "slack on the router's extraction after rerouting: [corner_slacks]"
   close $report
-  puts "eco: [llength $touched] nets rerouted after the hold repair"
+  puts "eco: [llength $touched] nets rerouted after the repair"
 }

@@ -1,10 +1,11 @@
-# Tile hold repair on the routed database
+# Tile repair on the routed database
 
 source $::env(FLOW_DIR)/topo_tile/corners.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
-load_stage 8_route
+load_stage $::env(ECO_FROM)
 set ::clock_tree_built 1
 load_constraints
 
-# Repair hold on the extracted wires, since the routed clock tree runs faster than its estimates and not evenly so
-routed_hold_repair $::env(ROUTED_HOLD_MARGIN)
+# Repair setup and hold on the crosstalk bound of the routed wires, since sign-off times every wire with its
+# neighbours held still
+routed_repair $::env(ECO_FROM) $::env(ECO_TO) $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN)

@@ -1,10 +1,24 @@
-# Top hold repair on the routed database
+# Top repair on the routed database
 
 source $::env(FLOW_DIR)/topo_top/corners.tcl
 source $::env(FLOW_DIR)/common/eco.tcl
-load_stage 8_route
+load_stage $::env(ECO_FROM)
 set ::clock_tree_built 1
 load_constraints
 
-# Repair hold on the extracted wires, since the routed clock tree runs faster than its estimates and not evenly so
-routed_hold_repair $::env(ROUTED_HOLD_MARGIN)
+# Free the port buffers that the tree stage kept, so that hold repair can pad the nets that they drive; setup
+# repair here removes no buffers
+set kept {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [lsearch -exact $::env(CLOCK_PORTS) [$bterm getName]] >= 0} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    lappend kept [[$iterm getInst] getName]
+  }
+}
+unset_dont_touch [get_cells [lsort -unique $kept]]
+
+# Repair setup and hold on the crosstalk bound of the routed wires, since sign-off times every wire with its
+# neighbours held still
+routed_repair $::env(ECO_FROM) $::env(ECO_TO) $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN)
