@@ -31,9 +31,18 @@ foreach corner $corners {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Free the kit's delay cells for hold repair, which the don't-use list bars with the other fractional sizes
-if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
-  unset_dont_use $::env(HOLD_CELLS)
+# Repair hold with the kit's delay cells freed, which the don't-use list bars with the other fractional sizes.
+# They are barred again after it, because setup repair otherwise takes them as buffers on long wires, where
+# their weak drive meets the most coupling
+proc repair_hold {margin} {
+  set cells [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : ""}]
+  if {$cells ne ""} {
+    unset_dont_use $cells
+  }
+  repair_timing -hold -hold_margin $margin
+  if {$cells ne ""} {
+    set_dont_use $cells
+  }
 }
 
 source $::env(FLOW_DIR)/common/database.tcl

@@ -1,4 +1,4 @@
-# Hold repair on the routed database
+# Repair on the routed database
 
 # Record each signal net's pins and places, to find the nets that a repair touches
 proc net_pins {} {
@@ -57,7 +57,7 @@ proc routed_repair {source target setup_margin margin} {
 
   remove_fillers
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
-  repair_timing -hold -hold_margin $margin
+  repair_hold $margin
   detailed_placement
   set repaired_slacks [corner_slacks]
   set after [net_pins]

@@ -18,7 +18,7 @@ report_corners 7_groute_first
 # Repair on routed estimates, then route what the repairs touched
 repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 check_placement -verbose

@@ -57,7 +57,7 @@ report_hold_classes 6_cts_tree FF $::env(HOLD_MARGIN)
 set_dont_touch [get_cells $fixed]
 repair_limits
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 
 # Legalize what the repairs added
 detailed_placement

@@ -90,7 +90,7 @@ report_hold_classes 6_cts_tree_ss SS $::env(HOLD_MARGIN)
 # Repair slew and load, then setup and hold at both corners
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_hold $::env(HOLD_MARGIN)
 
 # Legalize what the repairs added
 detailed_placement
