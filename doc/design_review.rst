@@ -201,3 +201,45 @@ repair cells, own checks and timing against the requirements.
      - ``flow/level.mk`` (``COMMON``) and ``flow/backend.mk``
        (``BACKEND_INPUTS``); the top of run ``signoff-2`` was rebuilt from
        the floorplan on
+   * - C6
+     - Crosstalk was not analysed. Coupling is 56% of the tile's and 59% of
+       the top's wire capacitance in sign-off's extraction, and sign-off
+       grounds it at its nominal value. On the worst-case bound (coupling
+       times 0 early and times 2 late) release 1.1 missed setup by 70.0 ps
+       in the tile and 244.5 ps in the top, and hold by 5.8 and 58.8 ps.
+     - high
+     - ``make crosstalk``, part of ``make signoff``, times both levels and
+       flat on the bound at SS, TT and FF in both modes and fails on
+       negative hold. Release 1.2 repairs on the bound (C7 to C10).
+     - ``runs/crosstalk-1.rst``; clean-checkout run ``runs/signoff-3.rst``
+   * - C7
+     - The routed hold repair timed on the router's own extraction, which
+       sees about half of sign-off's coupling (7.8 against 13.9 pF in the
+       tile), with coupling at its nominal value.
+     - high
+     - The ``eco`` stage extracts each round as sign-off does, repairs setup
+       and hold on the bound's two copies, reroutes, and does it twice.
+     - ``build/LEVEL/reports/9_eco.changes.rpt``; ``runs/crosstalk-1.rst``
+   * - C8
+     - Only the clock trees' root nets carried a non-default rule (16 of 264
+       clock nets in the tile, 372 of 847 in the top).
+     - medium
+     - Every clock net gets double spacing after the tree is built, and the
+       final-layout check fails on a clock net without it.
+     - ``make final-checks`` (``final_clock_rule.rpt``); ``make test-checks``
+   * - C9
+     - The top timed the tiles by their nominal views, so its repair could
+       not see a tile's clock slowed by coupling, and flat timing on the
+       bound missed hold into the tiles after the top had closed.
+     - medium
+     - The tile writes a second set of views on its own bound, which the
+       top's routed repair reads. Sign-off still reads the nominal views.
+     - ``make crosstalk-flat`` (block input rows); ``runs/crosstalk-1.rst``
+   * - C10
+     - Setup repair in the top used the HB delay cells, freed for hold
+       repair, as buffers on the broadcast wires, and the port buffers kept
+       under dont_touch blocked hold repair behind the ports.
+     - medium
+     - The delay cells are freed only inside hold repair, and the eco stage
+       frees the port buffers while its setup repair removes no buffers.
+     - ``flow/common/corners.tcl`` (``repair_hold``), ``flow/topo_top/eco.tcl``

@@ -299,7 +299,24 @@ does it again on the rerouted database, since each reroute moves the
 coupling. The top's repair times each tile by views written on the tile's
 own bound (``topo_tile_bound_*.lib``), so that a path into a tile sees the
 tile's clock slowed and its data sped up. Sign-off still reads the nominal
-views.
+views. The top's round frees the port buffers, which the tree stage keeps
+under dont_touch, so that hold repair can pad the paths behind the ports,
+and its setup repair removes no buffers. The kit's delay cells are free for
+hold repair alone, because setup repair otherwise takes them as buffers on
+long wires.
+
+Hold on the bound is met everywhere. Setup on the bound is met in the tile
+and missed in the top by a few picoseconds on one broadcast path from a
+west register to a group's copy register (the README gives the figure).
+These wires run up to 250 µm beside each other, two thirds of their
+capacitance is coupling, and the bound adds about 200 ps to such a path
+at SS. Doubling their spacing (``runs/crosstalk-1.rst``, run F) took the
+top's setup on the bound ahead of the routed repair from −292 to −71 ps,
+but the second routed round then padded hold behind the ports with hundreds
+of delay cells and the detailed route did not converge. Closing the last
+picoseconds needs that rule with a routed hold repair that stops when a
+path cannot gain, or larger drivers on the broadcast wires; both cost a
+top rebuild and were not done for release 1.2.
 
 RTL freeze
 ----------
