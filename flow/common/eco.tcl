@@ -46,7 +46,7 @@ proc read_bound_parasitics {stage} {
 }
 
 # Repair setup and hold on the bound, and reroute the nets whose pins, places or cells changed between the fill
-proc routed_repair {source target setup_margin margin} {
+proc routed_repair {source target setup_margin margin {limits 0}} {
   set block [ord::get_db_block]
   read_bound_parasitics $source
   report_corners ${target}_before
@@ -58,6 +58,10 @@ proc routed_repair {source target setup_margin margin} {
   remove_fillers
   repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   repair_hold $margin
+  if {$limits} {
+    repair_limits
+    repair_hold $margin
+  }
   detailed_placement
   set repaired_slacks [corner_slacks]
   set after [net_pins]

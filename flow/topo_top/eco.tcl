@@ -20,5 +20,5 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 unset_dont_touch [get_cells [lsort -unique $kept]]
 
 # Repair setup and hold on the crosstalk bound of the routed wires, since sign-off times every wire with its
-# neighbours held still
-routed_repair $::env(ECO_FROM) $::env(ECO_TO) $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN)
+# neighbours held still, then slew and load, since hold cells can leave a long net behind a small driver
+routed_repair $::env(ECO_FROM) $::env(ECO_TO) $::env(ROUTED_SETUP_MARGIN) $::env(ROUTED_HOLD_MARGIN) 1
