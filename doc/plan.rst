@@ -306,17 +306,24 @@ hold repair alone, because setup repair otherwise takes them as buffers on
 long wires.
 
 Hold on the bound is met everywhere. Setup on the bound is met in the tile
-and missed in the top by a few picoseconds on one broadcast path from a
-west register to a group's copy register (the README gives the figure).
-These wires run up to 250 µm beside each other, two thirds of their
-capacitance is coupling, and the bound adds about 200 ps to such a path
-at SS. Doubling their spacing (``runs/crosstalk-1.rst``, run F) took the
-top's setup on the bound ahead of the routed repair from −292 to −71 ps,
-but the second routed round then padded hold behind the ports with hundreds
-of delay cells and the detailed route did not converge. Closing the last
+and flat, and missed in the top by a few picoseconds on three object inputs
+(``obj_data`` into ``u_input``; the README gives the figure). Their
+reference register is taken on the late copy and the capture register on
+the early one, which moves the clocks alone by about 68 ps. The other
+limit is the broadcast wires from the west registers to the groups' copy
+registers. They run up to 250 µm beside each other, two thirds of their
+capacitance is coupling, and the bound adds about 200 ps to such a path at
+SS. Doubling their spacing (``runs/crosstalk-1.rst``, run F) took the top's
+setup on the bound ahead of the routed repair from −292 to −71 ps, but the
+second routed round then padded hold behind the ports with hundreds of
+delay cells and the detailed route did not converge. Closing the last
 picoseconds needs that rule with a routed hold repair that stops when a
-path cannot gain, or larger drivers on the broadcast wires; both cost a
-top rebuild and were not done for release 1.2.
+path cannot gain, or the ports' reference taken on the nominal wires; both
+cost a top rebuild and were not done for release 1.2.
+
+The top's routed repair also repairs slew and load after hold, since hold
+cells can leave a long net behind a small driver (two pins 3 ps over the
+320 ps slew limit in the first sign-off of release 1.2).
 
 RTL freeze
 ----------

@@ -105,12 +105,18 @@ D   C with a 10 ps setup margin, the port    +3.5    +7.5    −5.9    +8.4    3
     buffers freed for hold repair
 E   D with the delay cells barred outside    +3.5    +7.5    −1.6    +8.3    38,384
     hold repair
+F   E with double spacing on the broadcast   +3.5    +7.5                    stopped
+    nets
+G   E with slew and load repaired after      +3.5    +7.5    −3.8    +8.3    38,776
+    hold in the top's routed rounds
 === ======================================== ======= ======= ======= ======= ========
 
 Setup is the worst slack on the bound at SS and hold the worst at any
 corner, in ps; top cells count the logic cells. Release 1.1's top had
-31,952. Flat timing on the bound in run E: setup −1.7 ps, hold +8.3 ps, and
-+22.2 ps or more through every tile input.
+31,952. Run G is the flow of release 1.2, and its layouts are those of run
+``signoff-3``. Flat timing on the bound in run G: setup +3.5 ps, hold
++8.3 ps, and +20.3 ps or more through every tile input. The tile's layout
+is the same in runs D, E and G (58.8% utilization).
 
 * The clock rule took the clock tree's coupling share from 37.4% to 25.7%
   in the tile and from 29.5% to about 28% in the top, where the leaves
@@ -135,13 +141,28 @@ corner, in ps; top cells count the logic cells. Release 1.1's top had
 
 The top's last setup miss in run E is one broadcast path,
 ``west_data[155]`` to ``g_group[3].copy_data[155]``, at −1.6 ps (data
-+203.3 ps on the bound). The next run (F) doubled the spacing of the
++203.3 ps on the bound). Run F doubled the spacing of the
 broadcast nets from the west registers (``BUS_RULE_SOURCES``). It took the
 top's setup on the bound ahead of the routed repair from −292 ps to
 −71 ps, and the nominal setup at the route stage from +59.7 to +116.2 ps.
 Its second routed round then padded four hold endpoints with 733 delay
 cells, gave them the rule too, and its detailed route did not converge
 (18,637 violations growing to 23,272 after 16 passes), so it was stopped.
+A second attempt, with the walk stopping at delay cells and the rounds
+leaving new nets under the default rule, padded two endpoints with 606
+delay cells without gaining and did not converge either. A third routed
+round on run E's flow (with the tile's rounds at three too) left the top
+50 ps short of hold on the bound, since its first hold repair gained
+nothing. Both were dropped.
+
+Run E's layouts failed sign-off's slew limit at two pins of the top
+(``hold19262/A`` 327 ps and ``load_slew6704/Y`` 323 ps against 320 ps),
+long nets behind hold cells of the routed rounds. Run G repairs slew and
+load after hold in the top's rounds and passes. Its last setup misses on
+the bound are three object inputs, ``obj_data[247]``, ``[304]`` and ``[139]``
+into ``u_input``, at −3.8, −3.7 and −0.6 ps: the reference register's clock on
+the late copy (+38.4 ps) and the capture's on the early one (−30.0 ps) make
+up the miss, with the data +20.6 ps.
 
 What was not checked
 --------------------
