@@ -17,7 +17,10 @@ Layout figures come from ``signoff-2``, the run from a clean checkout at
 commit b9f3da8 that rebuilt and checked both levels for release 1.1
 (``runs/signoff-2.rst``), unless a figure names another run. The earliest
 and latest clock sinks and the skews of the top stand as measured on
-release 1.0's layout (``signoff-1``), and were not measured again.
+release 1.0's layout (``signoff-1``), and were not measured again. The
+section "Crosstalk" gives release 1.2's figures from run ``signoff-3``;
+release 1.2 keeps 1.1's outlines, pins, port budgets and views, and the
+other layout figures of this guide were not measured again on it.
 
 Outline and orientation
 -----------------------
@@ -416,6 +419,29 @@ the functional constraints hold it at 0 and the shift constraints at 1, so
 change ``scan_en`` only while both clocks are stopped. The shift check held
 ``rst_n`` and ``ring_rst_n`` high, and you should hold them high during
 shift too.
+
+Crosstalk
+---------
+
+Sign-off grounds the coupling capacitance. Release 1.2 is also timed on a
+worst-case bound of it, with the coupling of sign-off's extraction times 0
+on early arrivals and times 2 on late ones (``make crosstalk``; the plan,
+"Crosstalk bound"). On the layouts of run ``signoff-3``:
+
+=========== ================ ================ ============================
+Level       Setup at SS      Hold, worst      Through the tile inputs
+=========== ================ ================ ============================
+tile        +3.5 ps          +7.5 ps
+top         −3.8 ps          +8.3 ps
+flat        +3.5 ps          +8.3 ps          +20.3 ps or more, hold
+=========== ================ ================ ============================
+
+The top's setup on the bound misses on three object inputs, with the
+reference register of their budget on the late copy. Every clock net of
+both levels is routed with double spacing. The coupling between the top's
+wires and the tiles' own wires is not in these numbers, because each
+level's extraction sees the other as an obstruction, and neither is
+glitch noise on quiet nets.
 
 Views
 -----

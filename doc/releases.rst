@@ -1,6 +1,89 @@
 Releases
 ========
 
+1.2
+---
+
+Release 1.2 is commit 7d7a1a3: the layouts of the clean-checkout run
+``signoff-3`` (``runs/signoff-3.rst``), built from the frozen RTL of commit
+d672826 by that commit's flow, and released by
+``signoff run signoff/NAME.toml --release`` at both levels at the same
+commit on those layouts. It bounds the crosstalk of both levels. The RTL, the testbench, the
+outlines, the sign-off limits, the uncertainties, derates and port budgets
+are those of 1.1.
+
+What changed against 1.1:
+
+* ``make crosstalk``, part of ``make signoff``, times both levels and flat
+  on the crosstalk bound of sign-off's extraction (coupling times 0 on early
+  arrivals and times 2 on late ones) at SS, TT and FF in both modes, and
+  fails on negative hold (the plan, "Crosstalk bound");
+* every clock net of both levels is routed with double spacing, and the
+  final-layout check fails on a clock net without the rule;
+* the routed repair extracts the layout as sign-off does, repairs setup and
+  hold on the bound and reroutes, in two rounds, and in the top it times
+  the tiles by views written on the tile's own bound and repairs slew and
+  load after hold;
+* the kit's delay cells are free only inside hold repair, so setup repair
+  no longer takes them as buffers on long wires;
+* the hand-off SPEF is written by the same extraction script.
+
+============ ======================= ==========================================
+Level        Release verdict         Sign-off figures (1.1 in brackets)
+============ ======================= ==========================================
+topo_tile    SIGNOFF PASS, release   utilization 58.8% (57.6%), 2,853.5 µm² of
+                                     cells (2,793.7), setup +48.8 ps (+59.9),
+                                     hold +12.9 ps (+10.2), IR 0.48% (0.48%),
+                                     7.36 mW (7.27)
+topo_top     SIGNOFF PASS, release   setup +63.3 ps (+51.7), hold +9.0 ps
+                                     (+12.2), IR 0.84% (0.85%), 120.6 mW
+                                     (119.3), 38,760 logic cells (31,952)
+============ ======================= ==========================================
+
+On the crosstalk bound (1.1 in brackets), in ps:
+
+============ ================= ================= ==========================
+Level        Setup at SS       Hold, worst       Through the tile inputs
+============ ================= ================= ==========================
+topo_tile    +3.5 (−70.0)      +7.5 (−5.8)
+topo_top     −3.8 (−244.5)     +8.3 (−58.8)
+flat         +3.5 (−244.8)     +8.3 (−23.3)      +20.3 or more (−3.5)
+============ ================= ================= ==========================
+
+The top's setup on the bound misses on three object inputs
+(``obj_data[247]``, ``[304]`` and ``[139]`` into ``u_input``, −3.8, −3.7 and
+−0.6 ps), whose reference register takes the late copy and whose capture
+register the early one; the plan says what closing them would cost. The
+bound costs the top about 6,800 logic cells, most of them hold cells on the
+input ports and the broadcast paths, and the tile 941 cells and 1.2 points
+of utilization.
+
+For integration, against 1.1: the pins, outlines, port budgets and view
+names are unchanged; the tile's minimum input arrivals are met with
++20.3 ps or more on the bound; the tile also has views on its own bound
+(``topo_tile_bound_CORNER.lib``), which the flow uses and which are not
+handed off.
+
+Known weaknesses:
+
+* the bound is the worst case within one transition; the coupling between
+  the top's wires and the tiles' own wires, glitch noise and the aggressors'
+  timing windows are not analysed, and no tool on hand does it;
+* the top misses setup on the bound by 3.8 ps on three input ports
+  (above);
+* port paths take the pessimistic reading of the bound, which pads about
+  10,500 hold cells into the top;
+* the router's crosstalk cures were not tried again; they stay off at the
+  top;
+* the tile's utilization is 0.2 points below the upper edge of its range;
+* flat timing runs in the router's timer;
+* sign-off's DRC samples windows, and ASAP7 has no LVS deck;
+* two mutants of the top survive, which no allowed input can show;
+* ``make handoff`` was not run on release 1.2's layouts, so the hand-off
+  read-back figures in ``doc/handoff.rst`` are release 1.1's;
+* release 1.1 was not rebuilt again for this release; its commit and the
+  procedure below are unchanged.
+
 1.1
 ---
 

@@ -232,6 +232,36 @@ give the causes and fixes.
      -
      - 0 (deck: 0)
      - both SIGNOFF PASS, release
+   * - ``crosstalk-1``
+     - 7d7a1a3
+     - tile, top, flat
+     - crosstalk bound of ``signoff-2``'s layouts
+     - bound: tile −70.0, top −244.5, flat −244.8
+     - tile −956, top −11,547
+     - bound: tile −5.8, top −58.8, flat −23.3
+     -
+     -
+     - release 1.1 on the bound; coupling 56% and 59% of the wire capacitance
+   * - ``signoff-3``
+     - 7d7a1a3
+     - tile, top
+     - clean-checkout sign-off
+     - tile +48.8, top +63.3 (sign-off); bound tile +3.5, top −3.8, flat +3.5
+     - bound top −8.0
+     - tile +12.9, top +9.0 (sign-off); bound tile +7.5, top +8.3, flat +8.3
+     -
+     - 0 (deck: 0)
+     - both SIGNOFF PASS; tile 58.8%, 2,853.5 µm²; top 38,760 logic cells
+   * - ``release-1.2``
+     - 7d7a1a3
+     - tile, top
+     - ``--release`` on ``signoff-3``'s layouts
+     - tile +48.8, top +63.3
+     - 0
+     - tile +12.9, top +9.0
+     -
+     - 0 (deck: 0)
+     - both SIGNOFF PASS, release
 
 Records
 -------
@@ -253,3 +283,7 @@ Records
   synthesis settings one at a time, and runs 0 and A to F that recovered it.
 * ``runs/signoff-2.rst``: the clean-checkout sign-off of release 1.1, its
   figures, worst paths and release runs.
+* ``runs/crosstalk-1.rst``: release 1.1 on the crosstalk bound, the
+  coupling by net class, and runs A to G of the cures.
+* ``runs/signoff-3.rst``: the clean-checkout sign-off of release 1.2, its
+  figures on the bound and its release runs.
