@@ -287,3 +287,6 @@ Records
   coupling by net class, and runs A to G of the cures.
 * ``runs/signoff-3.rst``: the clean-checkout sign-off of release 1.2, its
   figures on the bound and its release runs.
+* ``runs/clock-1.rst``: the clock trees of both levels, the clock's share of
+  the power and the hold cells by class, with what each class's hold need
+  is made of, in release 1.2.

@@ -57,7 +57,7 @@ def main():
     parser = argparse.ArgumentParser(description="Check that every clock net of a layout carries the clock rule")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--lef", required=True, help="technology LEF, for each layer's least spacing")
-    parser.add_argument("--rule", required=True, help="name of the clock rule")
+    parser.add_argument("--rule", nargs="+", required=True, help="names of the clock rules, each of which must double spacing")
     parser.add_argument("--layers", nargs="+", required=True, help="routing layers that the rule must double")
     parser.add_argument("--report", help="file for the report")
     args = parser.parse_args()
@@ -68,26 +68,28 @@ def main():
         spacings = lef_spacings(args.lef)
         unit, rules, clocks = read_layout(args.layout)
         print(f"clock rule: {len(clocks)} clock nets read from {args.layout}", flush=True)
-        if args.rule not in rules:
-            failed = True
-            lines.append(f"FAIL, rule {args.rule} not defined in the layout")
-        else:
+        for rule in args.rule:
+            if rule not in rules:
+                failed = True
+                lines.append(f"FAIL, rule {rule} not defined in the layout")
+                continue
             for layer in args.layers:
-                if layer not in spacings or layer not in rules[args.rule]:
+                if layer not in spacings or layer not in rules[rule]:
                     failed = True
-                    lines.append(f"FAIL, layer {layer} missing from the technology or the rule")
+                    lines.append(f"FAIL, layer {layer} missing from the technology or the rule {rule}")
                     continue
-                spacing = rules[args.rule][layer][1] / unit
+                spacing = rules[rule][layer][1] / unit
                 verdict = "pass" if spacing >= 2 * spacings[layer] - 1e-9 else "FAIL"
                 failed |= verdict == "FAIL"
-                lines.append(f"{verdict}, {layer} spacing {spacing:.3f} um under the rule, {spacings[layer]:.3f} um least")
+                lines.append(f"{verdict}, {layer} spacing {spacing:.3f} um under the rule {rule}, {spacings[layer]:.3f} um least")
         if not clocks:
             failed = True
             lines.append("FAIL, no clock net in the layout")
-        missing = sorted(name for name, rule in clocks.items() if rule != args.rule)
+        missing = sorted(name for name, rule in clocks.items() if rule not in args.rule)
         verdict = "FAIL" if missing else "pass"
         failed |= bool(missing)
-        lines.append(f"{verdict}, {len(clocks) - len(missing)} of {len(clocks)} clock nets carry {args.rule}"
+        carried = ", ".join(f"{rule} {sum(1 for value in clocks.values() if value == rule)}" for rule in args.rule)
+        lines.append(f"{verdict}, {len(clocks) - len(missing)} of {len(clocks)} clock nets carry {' or '.join(args.rule)} ({carried})"
                      + (f", such as {missing[0]} with {clocks[missing[0]] or 'no rule'}" if missing else ""))
     except (OSError, ValueError) as error:
         failed = True

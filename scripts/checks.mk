@@ -76,9 +76,10 @@ FINAL_TOP_REPORTS := build/top/reports
 TOP_CHANNEL := --max-channel 10
 TOP_STRAPS := --supply-straps M8 M9
 
-# The clock rule of double spacing on every routing layer of each level
-CLOCK_RULE_CHECK = $(PYTHON) scripts/check_clock_rule.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-  --rule clock_double_spacing
+# The clock rules of each level, every one with double spacing on every routing layer; a top built with designed
+# trunks (CLOCK_TREE = trunk) also has wide wires on them, and takes TOP_CLOCK_RULES="clock_double_spacing clock_trunk_wide"
+CLOCK_RULE_CHECK = $(PYTHON) scripts/check_clock_rule.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TOP_CLOCK_RULES ?= clock_double_spacing
 
 .PHONY: final-checks final-checks-tile final-checks-top
 .PHONY: final-floorplan-tile final-slices-tile final-vt-share-tile final-floorplan-top final-vt-share-top
@@ -102,7 +103,7 @@ final-vt-share-tile:
 	  --report $(FINAL_TILE_REPORTS)/final_vt_share.rpt
 
 final-clock-rule-tile:
-	$(CLOCK_RULE_CHECK) --def $(FINAL_TILE_DEF) --layers M1 M2 M3 M4 M5 M6 --report $(FINAL_TILE_REPORTS)/final_clock_rule.rpt
+	$(CLOCK_RULE_CHECK) --rule clock_double_spacing --def $(FINAL_TILE_DEF) --layers M1 M2 M3 M4 M5 M6 --report $(FINAL_TILE_REPORTS)/final_clock_rule.rpt
 
 # Top
 final-checks-top: final-floorplan-top final-vt-share-top final-clock-rule-top
@@ -116,4 +117,15 @@ final-vt-share-top:
 	  --report $(FINAL_TOP_REPORTS)/final_vt_share.rpt
 
 final-clock-rule-top:
-	$(CLOCK_RULE_CHECK) --def $(FINAL_TOP_DEF) --layers M1 M2 M3 M4 M5 M6 M7 --report $(FINAL_TOP_REPORTS)/final_clock_rule.rpt
+	$(CLOCK_RULE_CHECK) --rule $(TOP_CLOCK_RULES) --def $(FINAL_TOP_DEF) --layers M1 M2 M3 M4 M5 M6 M7 --report $(FINAL_TOP_REPORTS)/final_clock_rule.rpt
+
+# Clock tree, clock power and hold cells of each level's final layout, on sign-off's extraction
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --jobs 3
+
+.PHONY: clock-report
+clock-report:
+	$(CLOCK_REPORT) --name tile --design topo_tile --def $(FINAL_TILE_DEF) --netlist $(FINAL_TILE_NETLIST) \
+	  --spef build/signoff/tile_full/parasitics/SS.spef --sdc constraints/topo_tile_func.sdc --out build/clock_measure/tile
+	$(CLOCK_REPORT) --name top --design topo_top --def $(FINAL_TOP_DEF) --netlist $(FINAL_TOP_NETLIST) \
+	  --spef build/signoff/top_full/parasitics/SS.spef --sdc constraints/topo_top_func.sdc \
+	  --macro-libs build/tile/topo_tile_ss.lib --block-master topo_tile --out build/clock_measure/top
