@@ -38,14 +38,15 @@ export PHYSICAL_CELLS ?= DECAP* FILLER* TAPCELL*
 # The blocks' fast timing views, which every stage from the tree on times against beside the slow ones in COMMON
 MACRO_VIEWS := $(subst _ss.lib,_ff.lib,$(MACRO_LIBS))
 BACKEND_INPUTS := $(COMMON) $(CONSTRAINTS) $(MACRO_VIEWS) flow/common/corners.tcl flow/common/clock_rule.tcl flow/$(LEVEL)/corners.tcl flow/backend.mk tools/backend.mk
-CTS_VARIABLES := PORT_BUFFER CLOCK_RULE CTS_TREE_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN
+CTS_VARIABLES := PORT_BUFFER CLOCK_RULE CTS_TREE_ARGS CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_MAX_SINK_SLEW SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN \
+  $(CLOCK_TRUNK_VARIABLES)
 
 .PHONY: cts groute route eco final gds views final-picture crosstalk
 
 # Clock trees, repair at both corners
 cts: repair
 	$(STAGE) $(BUILD_DIR)/stamps/cts --log $(BUILD_DIR)/logs/6_cts.log \
-	  --inputs $(BUILD_DIR)/5_placed.def $(BACKEND_INPUTS) flow/$(LEVEL)/cts.tcl \
+	  --inputs $(BUILD_DIR)/5_placed.def $(BACKEND_INPUTS) flow/$(LEVEL)/cts.tcl $(CLOCK_TRUNK_SCRIPTS) \
 	  --variables $(CTS_VARIABLES) HOLD_CELLS \
 	  --outputs $(BUILD_DIR)/6_cts.def -- \
 	  $(PNR_RUN) flow/$(LEVEL)/cts.tcl

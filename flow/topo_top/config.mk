@@ -73,5 +73,24 @@ export ROUTED_HOLD_MARGIN = 5
 # Free the kit's delay cells for hold repair, which give more delay a cell than the smallest buffer
 export HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
 
+# Bound the top's clock skew at 12 ps, where at 25 ps the tree builder leaves registers of one unit up to 31 ps
+# apart, which the routed repair then pads with hold cells on the crosstalk bound
+export CTS_MAX_SKEW = 12
+
+# Clock tree: the tree builder's own (stock), or designed trunks to the tile pins and taps with pad buffers that
+# balance the trees below them (trunk), which runs/clock-1.rst measures and which release 1.3 does not take
+export CLOCK_TREE = stock
+export TRUNK_TREE_BUFFERS = BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+export TRUNK_BUFFER = BUFx24_ASAP7_75t_SL
+export TRUNK_NODE_BUFFER = BUFx16f_ASAP7_75t_SL
+export TRUNK_RULE = clock_trunk_wide
+export CLOCK_GATE_CELL = ICGx5_ASAP7_75t_SL
+export CLOCK_PAD_BUFFER = BUFx2_ASAP7_75t_SL
+# Delay of one pad buffer in ps, taken high so that the rounds approach the target from below
+export CLOCK_PAD_STEP = 14
+CLOCK_TRUNK_SCRIPTS = flow/topo_top/clock_trunk.tcl flow/topo_top/clock_balance.tcl
+CLOCK_TRUNK_VARIABLES = CLOCK_TREE TRUNK_TREE_BUFFERS TRUNK_BUFFER TRUNK_NODE_BUFFER TRUNK_RULE CLOCK_GATE_CELL \
+  CLOCK_PAD_BUFFER CLOCK_PAD_STEP MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENT
+
 # Routing, with clock trunks allowed onto M7, the one layer that crosses the tiles
 export CLOCK_ROUTING_LAYERS = M4-M7
