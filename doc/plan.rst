@@ -136,11 +136,78 @@ tiles' M6 pins. The die was estimated at about 270 × 535 µm.
 Clocks and reset
 ----------------
 
-``clk`` reaches the top's registers and the tile clock pins through one
-tree, balanced against the tiles' insertion delay from their timing views.
-``ring_clk`` has a small tree from the north edge. Clock gates (ICGx1, with
-the test enable on ``scan_en``) sit at each pipeline unit, each matrix bank,
-the active configuration and each shadow group.
+``clk`` enters the top on the west edge, 320 µm above the south edge, and
+reaches the top's registers and the 16 tile clock pins through one tree.
+The tile pins lie on the tiles' west edges, at x = 22.2 µm in column 0 and
+at x = 134.0 µm, in the channel between the columns, in column 1. Inside a
+tile the tree reaches its registers 135 to 161 ps after the pin at SS (the
+tile's timing view), and the top's registers must arrive at the same time,
+because the broadcast groups launch into the tiles and the result captures
+take from them. ``ring_clk`` has a tree of its own from the north edge.
+Clock gates (ICG, with the test enable on ``scan_en``) sit at each
+pipeline unit, each matrix bank, the active configuration and each shadow
+group. At the top almost every register sits behind one of 31 gates on
+``clk``, whose trees hold 4 to 1,056 registers.
+
+The least insertion that the floorplan allows follows from its distances.
+The farthest tile pin (column 1, south row) lies 430 µm from the ``clk``
+pin, and the farthest registers (the south end of the east strip) about
+540 µm. A ``BUFx24`` repeater in SLVT driving wires of double width and
+spacing on M6 and M7 covers 100 µm in about 30 ps at SS
+(``runs/clock-1.rst``, run B). After the port's own 35 ps, a tile pin can
+be reached in about 170 ps, and the tile's registers 135 to 161 ps later.
+The top's gated registers need about 200 ps to their gate, 26 ps through it
+and up to 130 ps through the gate's own tree. The least mean arrival of
+``clk`` at the top's registers is therefore about 310 to 330 ps at SS,
+against 403 ps in release 1.2 (late arrival, without the derates). A tile
+tree of SLVT buffers measured 17 ps shorter at global route, which does not
+pay for rebuilding and signing off the tile again, so the tile keeps its
+tree.
+
+The flow can build a designed distribution at the top
+(``CLOCK_TREE = trunk``, ``flow/topo_top/clock_trunk.tcl``). A root buffer
+at the port drives a run along the row channel nearest the port to a spine
+in the east strip and a centre node between the tile columns. From the
+centre each column has a spine head in the row channel nearest the middle
+of its pins and two quarter nodes, each driving four tile pins, so every
+tile pin is reached at the same depth. The regions take separate taps for
+their clock gates and their plain registers. The tree builder builds the
+trees below the register taps and behind every gate, and pad buffers in
+front of the early taps and gates balance every tree against the latest
+one (``flow/topo_top/clock_balance.tcl``), on a first global route at SS.
+``ring_clk`` takes the same spines for its tile pins. Trunk nets carry a
+rule of double width and double spacing (``clock_trunk_wide``).
+
+In this distribution the tile pins share only the root and the centre with
+the west and column taps, and only the root with the east strip, so the
+paths between the tiles and the result captures or the broadcast groups get
+common-path credit on little more than the root. The pads stand on branches
+that no other branch shares, they carry the derates, and they speed up at
+FF more than the trunk's wires do. Run B reached the tile pins in about
+200 ps on the tree stage's global route, ahead of the pads, but the top's
+slowest gated trees set its balance, and the routed top's registers arrive
+at 385 ps (18 ps under release 1.2). It needed 262 pad buffers on ``clk``, and left hold on the crosstalk bound at FF at
+−114.6 ps ahead of the routed repair, which then added 12,700 cells and
+could not close it. Release 1.3 therefore keeps the tree builder's tree
+(``CLOCK_TREE = stock``), built against the tiles' view insertion as
+before.
+
+The tree builder spends skew on setup paths up to its skew limit. At the
+release 1.2 limit of 25 ps it left the result unit's registers 31 ps apart
+at SS, and the routed repair padded the paths between them, and those
+from the input registers into the broadcast registers, with hold cells on
+the crosstalk bound. Release 1.3 sets the top's limit to 12 ps
+(``CTS_MAX_SKEW``); any limit from 8 to 16 ps gives the same tree
+(``runs/clock-1.rst``, run C). The tighter tree arrives later, at 443.6
+against 402.7 ps at SS, since the builder now delays the early branches to
+the latest instead of leaving them early. The tile keeps 25 ps.
+
+Sinks share the tree as the builder joins them. Registers behind one gate
+share the path up to the gate and its own tree's upper levels, so paths
+within a unit get credit for most of their clock. A port path gets none,
+because its reference is a number (the mean arrival), so the derates and
+the crosstalk bound on the whole clock path of its capture register are
+paid in hold cells.
 
 Every clock net of both levels, from the clock port through the trunks
 and the clock gates to the leaf nets at the registers, is routed under a
@@ -148,7 +215,8 @@ non-default rule of double spacing on every layer (``clock_double_spacing``),
 on M4 to M6 in the tile and M4 to M7 in the top, where the trunks run. A
 leaf net's last microns at the register pins still run on M1 to M3 among
 signal wires, so the rule does not remove the coupling of the clock wires.
-Double width was not tried.
+Double width on the nets between the levels of the builder's tree (run D1)
+made hold on the bound worse and is not taken.
 
 Each external reset passes a two-stage synchronizer and a registered reset
 tree to the tiles, whose resets are synchronous. The two reset

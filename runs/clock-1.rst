@@ -311,4 +311,140 @@ What was not measured
 Release 1.3
 -----------
 
-The same figures for release 1.3 follow once its release run exists.
+Release 1.3 looked for a shorter ``clk`` tree at the top and fewer hold
+cells. Each run below was built from release 1.2's placed top (its
+``5_placed`` is byte for byte the same in every run) through the routed
+rounds, and judged at the tree stage, at global route and after the routed
+repair. The tile did not change. Runs A to E ran in folders of their own
+(``build/top_*``) with the variables given, at 5, 6 or 8 threads; run F
+shows that the thread count does not change the result.
+
+========== =================================================== ============ ============ =================
+Run        Change against release 1.2                          Logic cells  Hold cells   Bound hold at FF,
+                                                                                         before and after
+========== =================================================== ============ ============ =================
+1.2        ``CTS_MAX_SKEW = 25``, the builder's tree           38,776       10,845       −56.3, −7.5
+A          designed trunks, first form                         42,490       14,461       −54.3, −35.0
+B          designed trunks, ``CLOCK_TREE = trunk``             43,880       15,657       −114.6, −50.1
+C          ``CTS_MAX_SKEW = 12``                               35,490       7,546        −38.3, −9.7
+D1         C and wide wires between the tree's levels          37,180       9,242        −61.0, −34.7
+D2         C and SLVT buffers in the tree                      38,441       10,725       −44.4, −20.8
+D3         ``-may_skew 0`` at a 25 ps limit                    38,776       10,845       −56.3, −7.5
+E          1.2 and the router's clock repair after routing     38,912       10,980       −55.3, −21.5
+========== =================================================== ============ ============ =================
+
+The last column is the worst hold slack on the crosstalk bound at FF ahead
+of the first routed round and after the repair of the second, before its
+reroute, from ``reports/9_eco.changes.rpt``. Release 1.2 reaches +8.3 ps
+on sign-off's extraction after the reroute.
+
+Designed trunks (runs A and B)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/topo_top/clock_trunk.tcl`` builds the distribution that the plan
+describes ("Clocks and reset"), and ``flow/topo_top/clock_balance.tcl``
+pads the early trees to the latest. Run A took the east strip from the
+centre node and split ``ring_clk`` at its port into three taps. Its script
+was changed into run B's before commit, and is not kept. Run B is
+``CLOCK_TREE = trunk`` at commit 6cb88a2.
+
+At the tree stage of run B the tile pins arrived about 200 ps after the
+edge, and the tile registers behind them at 350 ps. The slowest trees were
+the result readout gate's (512 registers along the whole east strip) at
+376 ps and the counters' at 351 ps. The balance added 262 pad buffers on
+``clk`` to bring 39 trees within 22 ps of each other, most of them in front
+of the west taps and the broadcast gates, whose trees were ready at 160 to
+200 ps. On the routed top, timed as above:
+
+====================================== ============== ============== ==============
+Figure, SS                             1.2            B              C
+====================================== ============== ============== ==============
+tile clock pins, mean                  245.3          240.2          289.1
+top registers, mean                    402.7          385.0          443.6
+top registers, skew                    31.3           31.5           33.6
+``u_result``, skew                     31.3           28.1           21.8
+levels to a register                   11 to 14       11 to 20       13 to 17
+buffers and gates of the ``clk`` tree  540            669            562
+``clk`` wire                           14,969 µm      16,203 µm      14,871 µm
+clock share of the power at TT         14.0%          14.9%          14.7%
+====================================== ============== ============== ==============
+
+The object inputs of run B carry 1,425 hold cells against 2,013, since
+their capture clock is 18 ps shorter, but every class that crosses
+between the trunk's branches grew: broadcast into the tiles from 58 to
+2,201, the outputs from 380 to 1,768, ``u_counters``' own paths from 1,429
+to 2,444, the results out of the tiles from 2,015 to 2,833. The pads stand
+on branches that nothing else shares, so the common-path credit stops at
+the root or the centre, and a pad chain speeds up at FF by more than the
+trunk's wires do. The repair could not close the bound at FF (−50.1 ps after
+the second round), so run B fails the bound's hold, and its cells exceed
+release 1.2's.
+
+The tree builder's skew limit (runs C and D)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At a limit of 25 ps the builder spends skew on setup paths, and the routed
+1.2 top left ``u_result``'s registers 31.3 ps apart. Limits of 8, 12 and
+16 ps all give one and the same tree (its ``6_cts.def`` is byte for byte
+the same), and ``-may_skew 0`` at 25 ps gives release 1.2's tree, so the
+change comes from the limit on all skew. Run C's hold cells by class,
+against release 1.2:
+
+==================================== ========= =========
+Class                                1.2       C
+==================================== ========= =========
+results out of the tiles             2,015     1,982
+object inputs                        2,013     1,916
+``u_result`` to ``u_result``         2,072     1,190
+scan shift between top flops         1,066     698
+``u_broadcast`` to ``u_broadcast``   573       631
+outputs                              380       485
+broadcast into the tiles             58        192
+``u_ring_master``                    88        174
+``u_counters`` to ``u_counters``     1,429     158
+``u_input`` to ``u_broadcast``       1,015     0
+other                                136       120
+total                                10,845    7,546
+==================================== ========= =========
+
+The paths inside ``u_result`` and ``u_counters`` and from ``u_input`` into
+``u_broadcast`` lost most of their cells. The tree arrives later (443.6
+against 402.7 ps at SS), since the builder delays the early branches to the
+latest instead of leaving them early, so the port classes barely move.
+Wide wires between the tree's levels (D1) and SLVT buffers (D2) each moved
+the tree again and cost cells. The router's own repair of a routed clock
+tree (E) changed 878 clock cells and connections and gained nothing.
+
+On the crosstalk bound, run C holds +8.2 ps in the top and flat (hold)
+and misses setup at SS by 5.3 ps in the top (1.2: 3.8 ps), again on object
+inputs into ``u_input``, and holds +3.5 ps flat. Release 1.3 takes run C's
+setting.
+
+Tree stage alone (run G)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+These were judged on a global route of the tree stage alone, the mean
+arrival of ``clk`` at the top's registers at SS with the derates, midway
+between early and late:
+
+========================================================= ==========
+Tree                                                      Mean, ps
+========================================================= ==========
+builder's tree, release 1.2                               424.4
+builder's tree with SLVT buffers                          461.3
+builder's tree at a skew limit of 40 ps                   414.2
+builder's tree with wide wires between its levels         416.2
+builder's tree without the tile pins, placement estimate  493.0
+the same with SLVT buffers, placement estimate            377.5
+========================================================= ==========
+
+The builder's own register tree is slower than the tiles' registers, so
+the tiles do not set the top's insertion in its tree. In the tile, SLVT
+buffers took the tree from 165.3 to 148.5 ps at global route.
+
+Thread count (run F)
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 built at 4, 5, 7 and 8 threads gives the same routed top
+(the same ``9_eco.def``), and run C at 6 and 8 threads gives the same one
+too, so the runs above compare designs, not thread counts.
