@@ -413,7 +413,10 @@ against 402.7 ps at SS), since the builder delays the early branches to the
 latest instead of leaving them early, so the port classes barely move.
 Wide wires between the tree's levels (D1) and SLVT buffers (D2) each moved
 the tree again and cost cells. The router's own repair of a routed clock
-tree (E) changed 878 clock cells and connections and gained nothing.
+tree (E) changed 878 clock cells and connections and gained nothing. Run B's
+trunks at the 12 ps limit left 14,876 hold cells and hold on the bound at
+FF at −41.4 ps after the second round's repair, so the limit does not save
+the trunks.
 
 On the crosstalk bound, run C holds +8.2 ps in the top and flat (hold)
 and misses setup at SS by 5.3 ps in the top (1.2: 3.8 ps), again on object

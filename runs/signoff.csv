@@ -20,17 +20,17 @@ topo_tile,wire_length_um,142013
 topo_top,bench_event_interval_cycles,24
 topo_top,bench_latency_cycles,64
 topo_top,bench_latency_spread_cycles,0
-topo_top,cell_area_um2,4992.94
+topo_top,cell_area_um2,4779.5
 topo_top,core_area_um2,126004
 topo_top,die_area_um2,129264
 topo_top,excepted_endpoints,4636
 topo_top,exceptions,8
-topo_top,hold_slack_ns,0.009039
+topo_top,hold_slack_ns,0.008878
 topo_top,latency_difference_cycles,0
 topo_top,max_delays_ns,0.941
 topo_top,period_ns,0.941
-topo_top,power_mw,120.617
-topo_top,setup_slack_ns,0.063296
+topo_top,power_mw,120.66
+topo_top,setup_slack_ns,0.072235
 topo_top,synth_cells,20711
 topo_top,timed_endpoints,35378
-topo_top,wire_length_um,571737
+topo_top,wire_length_um,567549
