@@ -243,3 +243,37 @@ repair cells, own checks and timing against the requirements.
      - The delay cells are freed only inside hold repair, and the eco stage
        frees the port buffers while its setup repair removes no buffers.
      - ``flow/common/corners.tcl`` (``repair_hold``), ``flow/topo_top/eco.tcl``
+   * - C11
+     - About 10,500 of the top's 38,760 routed logic cells in release 1.2
+       were hold cells, 2.6 times the cells of its own logic planned.
+     - medium
+     - Measured by class. The tree builder spent its 25 ps skew limit on
+       setup paths, which left ``u_result``'s registers 31 ps apart and
+       padded the paths inside ``u_result`` and ``u_counters`` and from
+       ``u_input`` into ``u_broadcast``. The top's limit is 12 ps from
+       release 1.3: 7,546 hold cells and 35,490 logic cells. Open: the
+       object inputs and the results out of the tiles keep about 1,900 each,
+       which the derates and the bound on the port paths' whole clock and
+       the tiles' own trees set.
+     - ``runs/clock-1.rst`` (runs C and D, the class tables);
+       ``make clock-report``
+   * - C12
+     - The top's one setup miss on the crosstalk bound (−3.8 ps on three
+       object inputs) is made of the clock alone.
+     - medium
+     - Open. A shorter clock would shrink it, but the designed trunks cost
+       more in hold than they gained (runs A and B), and release 1.3's tree
+       arrives 41 ps later, which moves the miss to −5.3 ps.
+     - ``runs/clock-1.rst`` (runs B and C); ``make crosstalk``
+   * - C13
+     - The top's tree was the stock builder's, with no estimate of what the
+       floorplan allows, and the integration guide's insertion table and the
+       hand-off views were those of earlier releases.
+     - medium
+     - The plan derives the least insertion from the floorplan (about 310
+       to 330 ps at SS for the top's registers) and describes a designed
+       distribution, which the flow builds as an option. ``make handoff``
+       runs on the released layouts as part of the release procedure, and
+       the integration guide gives its figures.
+     - The plan, "Clocks and reset"; ``runs/clock-1.rst``;
+       ``doc/integration.rst``; ``doc/handoff.rst``

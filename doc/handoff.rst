@@ -138,16 +138,16 @@ analysis, exceptions, drivers and loads as the project's. Every
 ``at_mean_arrival`` call is resolved to a fixed reference pin, so each port delay counts from
 that register's clock arrival, which your timer computes at every corner.
 The pin is chosen once for SS, TT and FF together, and its arrival is
-within 0.5 ps of the mean at each (run ``signoff-2``):
+within 0.5 ps of the mean at each (run ``signoff-4``):
 
 ========= ========== ====================================================== ======= ======= =======
 Block     Clock      Reference pin                                          SS (ps) TT (ps) FF (ps)
 ========= ========== ====================================================== ======= ======= =======
-topo_tile clk        ``u_pair_engine.stage8_partial_lh[9]$_DFF_P_/CLK``     +0.1    +0.1    0.0
-topo_tile ring_clk   ``u_ring_node.g_window[2].low[10]$_DFF_P_/CLK``        −0.1    0.0     +0.2
-topo_top  clk        ``u_counters.rate_after_snapshot[391]$_SDFF_PP0_/CLK`` −0.4    −0.3    −0.1
-topo_top  ring_clk   ``u_ring_master.u_registers.g_prescale[12]``           −0.1    0.0     −0.1
-                     ``.factor[21]$_DFF_P_/CLK``
+topo_tile clk        ``u_matrix.g_bank[0].g_mass[6].value[7]$_DFF_P_/CLK``  0.0     0.0     0.0
+topo_tile ring_clk   ``u_ring_node.g_window[6].high[16]$_DFF_P_/CLK``       +0.1    0.0     +0.1
+topo_top  clk        ``u_counters.rate_after[155]$_SDFF_PP0_/CLK``          −0.1    +0.1    −0.1
+topo_top  ring_clk   ``u_ring_master.u_registers.g_prescale[8]``            −0.5    −0.2    +0.1
+                     ``.factor[13]$_DFF_P_/CLK``
 ========= ========== ====================================================== ======= ======= =======
 
 The other differences from the project's SDC are of form only:
@@ -194,41 +194,39 @@ and you must do the same to time shift mode in an OpenSTA-based timer.
 Results
 -------
 
-On the layouts of run ``signoff-2`` (commit b9f3da8, release 1.1), written
-by ``make handoff`` at commit ef56ac9, the read-back passed in all 12
-sessions. The top's slack equals sign-off's within 0.6 ps. The tile's
-equals it at SS for setup, and reads 1.0 to 1.3 ps more setup slack at TT
-and FF and 0.8 to 1.5 ps more hold slack at every corner. The tile's worst
-hold paths are its inputs, which since release 1.1 carry minimum input
-delays above 0. The reference registers lie within 0.2 ps of the mean, so
-they do not explain the gap, and its cause was not traced. Time the tile
-by its hand-off SDC alone with 2 ps more hold margin.
-The flow's final reports come from the router's own timer on its own
-extraction (in release 1.0 they gave the tile 23 ps less setup slack at
-SS, about 10 ps of it from the extraction).
+On the layouts of run ``signoff-4`` (commit 0090857, release 1.3), written
+by ``make handoff`` in the same clean checkout after the release runs, the
+read-back passed in all 12 sessions and ``MANIFEST`` names commit 0090857.
+The tile's slack equals sign-off's within 0.2 ps in every session, and so
+does the top's, but for setup in func mode at FF. There the read-back's
+worst path is the scan output ``scan_out[1]`` from
+``u_result.readout[174]`` at +298.6 ps, which sign-off reports with more
+slack than its worst, an object input at +320.7 ps. The cause was not
+traced. The flow's final reports come from the router's own timer on its
+own extraction.
 
 ========= ====== ====== ===================== ===================== =====================
 Block     Mode   Corner Read-back setup, hold Sign-off setup, hold  Flow final setup, hold
                         (ps)                  (ps)                  (ps)
 ========= ====== ====== ===================== ===================== =====================
-topo_tile func   SS     +59.9, +13.1          +59.9, +12.3          +48.7, +18.1
-topo_tile func   TT     +168.7, +11.7         +167.4, +10.2
-topo_tile func   FF     +217.8, +11.8         +216.8, +10.9         +216.7, +12.7
-topo_tile shift  SS     +391.4, +13.1         +391.4, +12.3
-topo_tile shift  TT     +579.9, +11.7         +579.9, +10.2
-topo_tile shift  FF     +687.5, +11.8         +687.5, +10.9
-topo_top  func   SS     +51.7, +36.6          +51.7, +36.6          +39.7, +37.2
-topo_top  func   TT     +252.0, +22.0         +252.6, +22.0
-topo_top  func   FF     +298.3, +12.2         +298.5, +12.2         +265.4, +12.6
-topo_top  shift  SS     +247.7, +36.6         +247.7, +36.6
-topo_top  shift  TT     +464.3, +22.0         +464.3, +22.0
-topo_top  shift  FF     +586.5, +12.2         +586.5, +12.2
+topo_tile func   SS     +48.8, +27.7          +48.8, +27.6          +39.9, +33.8
+topo_tile func   TT     +164.7, +21.1         +164.9, +21.1
+topo_tile func   FF     +213.0, +12.9         +212.8, +12.9         +211.7, +13.1
+topo_tile shift  SS     +372.3, +27.7         +372.3, +27.6
+topo_tile shift  TT     +567.2, +21.1         +567.2, +21.1
+topo_tile shift  FF     +677.7, +12.9         +677.7, +12.9
+topo_top  func   SS     +72.2, +25.6          +72.2, +25.6          +60.3, +26.1
+topo_top  func   TT     +235.7, +14.4         +235.8, +14.4
+topo_top  func   FF     +298.6, +8.9          +320.7, +8.9          +281.3, +9.1
+topo_top  shift  SS     +243.5, +25.6         +243.5, +25.6
+topo_top  shift  TT     +477.6, +14.4         +477.6, +14.4
+topo_top  shift  FF     +604.0, +8.9          +604.0, +8.9
 ========= ====== ====== ===================== ===================== =====================
 
 No TNS is negative in any session. The sign-off figures are those of the
-sign-off reports of run ``signoff-2``, and the flow's are
-``BUILD/reports/final.summary.rpt``. Release 1.0's table is in this
-file's history at commit fd84308.
+sign-off reports of run ``signoff-4``, and the flow's are
+``BUILD/reports/final.summary.rpt``. The tables of releases 1.0 and 1.1
+are in this file's history at commits fd84308 and c65932c.
 
 Manifest
 --------

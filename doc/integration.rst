@@ -13,14 +13,11 @@ specification
 behaviour, and this guide gives what you need to place, power, clock and
 test the block.
 
-Layout figures come from ``signoff-2``, the run from a clean checkout at
-commit b9f3da8 that rebuilt and checked both levels for release 1.1
-(``runs/signoff-2.rst``), unless a figure names another run. The earliest
-and latest clock sinks and the skews of the top stand as measured on
-release 1.0's layout (``signoff-1``), and were not measured again. The
-section "Crosstalk" gives release 1.2's figures from run ``signoff-3``;
-release 1.2 keeps 1.1's outlines, pins, port budgets and views, and the
-other layout figures of this guide were not measured again on it.
+Layout figures come from ``signoff-4``, the run from a clean checkout that
+rebuilt and checked both levels for release 1.3 (``runs/signoff-4.rst``).
+Release 1.3 keeps the outlines, pins, port budgets, view names and the
+tile of release 1.2, and changes only the top's clock tree and what the
+routed repair adds behind it.
 
 Outline and orientation
 -----------------------
@@ -78,17 +75,19 @@ lies within 2 µm of a corner.
 ===== ====== ====================== ========================= ==================================
 Edge  Pins   Layers                 Span along the edge       Pin shape (µm)
 ===== ====== ====================== ========================= ==================================
-west  395    M4 229, M6 166         y = 206.652 to 362.748    M4 0.084 × 0.024, M6 0.069 × 0.032
-east  530    M4 321, M6 209         y = 7.632 to 438.348      as on the west edge
-north 53     M5 29, M7 24           x = 21.612 to 240.636     M5 0.024 × 0.084, M7 0.032 × 0.069
+west  395    M4 228, M6 167         y = 203.196 to 364.560    M4 0.084 × 0.024, M6 0.069 × 0.032
+east  530    M4 314, M6 216         y = 31.824 to 472.080     as on the west edge
+north 53     M5 32, M7 21           x = 21.612 to 241.212     M5 0.024 × 0.084, M7 0.032 × 0.069
 ===== ====== ====================== ========================= ==================================
 
 The pins are not in bit order. The pin placer ordered them along each edge
 to shorten the wires to the registers inside, so ``obj_data`` and
 ``readout`` bits are interleaved. Take the positions from the block's
 LEF, and let your router or pin assignment follow it rather than a bus
-order. For example, ``clk`` is on M6 at y = 310.992 µm on the west edge,
-and ``ring_clk`` on M7 at x = 230.352 µm on the north edge.
+order. For example, ``clk`` is on M4 at y = 319.836 µm on the west edge,
+and ``ring_clk`` on M5 at x = 229.548 µm on the north edge. The pins of
+releases 1.2 and 1.3 are the same, and release 1.1's stood elsewhere along
+the same edges.
 
 The tile has its inputs, clocks, resets and scan inputs on the west edge
 (238 pins, M4 138 and M6 100, y = 2.028 to 48.972 µm) and its results, ring
@@ -177,10 +176,10 @@ in the tiles, because the drops of the two levels add. The drop of the
 chip up to the bumps is outside this budget.
 
 ====== ============================== =============================== ======================
-Rail   Top (``signoff-2``, limit 2%)  Tile (``signoff-2``, limit 1%)  Sum (limit 3%)
+Rail   Top (``signoff-4``, limit 2%)  Tile (``signoff-4``, limit 1%)  Sum (limit 3%)
 ====== ============================== =============================== ======================
-VDD    0.85% (5.98 mV)                0.48% (3.36 mV)                 1.33%
-VSS    0.83% (5.81 mV)                0.32% (2.21 mV)                 1.15%
+VDD    0.84% (5.88 mV)                0.48% (3.33 mV)                 1.32%
+VSS    0.73% (5.08 mV)                0.31% (2.20 mV)                 1.04%
 ====== ============================== =============================== ======================
 
 Clocks
@@ -207,35 +206,34 @@ Both modes carry 28 ps of setup and 8 ps of hold uncertainty and 5%
 early and late derates on cells and nets.
 
 The clock trees of the top are built from its ``clk`` and ``ring_clk``
-pins, and the tree of ``clk`` was balanced against the tiles' insertion
-delay from their timing views. The table gives the insertion delay from
-each clock pin as measured on the routed layout of ``signoff-2`` (mean
-arrivals) and ``signoff-1`` (earliest and latest sinks). The
-mean arrival is that of the rising edge at the registers of the top
-itself, as sign-off computed it. The earliest and latest sinks include
-the tiles' internal insertion delay and take the early and late derates,
-so their spread is wider than the skew.
-``build/top/reports/final.latency.rpt`` prints the SS maximum and the FF
-minimum of this table side by side.
+pins by the tree builder, with a skew limit of 12 ps, and balanced against
+the tiles' insertion delay from their timing views. The table gives the
+insertion delay from each clock pin on the released layouts (run
+``signoff-4``, release 1.3), as ``make clock-report`` measures it on
+sign-off's extraction: the late arrival of the rising edge at the top's own
+registers and at the tile clock pins, without the derates. The tile pins
+add the tile's own insertion (135 to 161 ps at SS, 82 to 97 ps at FF for
+``clk``), so the tiles' registers arrive with the top's.
 
-========== ======= ========================== ===============================
-Clock      Corner  Mean arrival (ps)          Earliest to latest sink (ps)
-========== ======= ========================== ===============================
-clk        SS      434.9                      384.7 to 499.1
-clk        TT      326.2
-clk        FF      264.9                      234.2 to 299.3
-ring_clk   SS      450.7                      392.6 to 485.1
-ring_clk   TT      343.1
-ring_clk   FF      282.3                      246.6 to 303.3
-========== ======= ========================== ===============================
+========== ======= ============= ==================== ======= =====================
+Clock      Corner  Mean (ps)     Earliest to latest   Skew    Tile pins, earliest
+                                 register (ps)        (ps)    to latest (ps)
+========== ======= ============= ==================== ======= =====================
+clk        SS      443.6         426.9 to 460.5       33.6    282.8 to 299.9
+clk        TT      332.0         318.7 to 343.7       25.0    214.6 to 226.4
+clk        FF      268.8         256.3 to 277.1       20.7    175.4 to 185.1
+ring_clk   SS      499.6         484.8 to 510.0       25.2    351.8 to 373.3
+ring_clk   TT      376.8         365.7 to 385.2       19.5    266.4 to 280.8
+ring_clk   FF      306.9         297.6 to 313.9       16.3    218.1 to 228.5
+========== ======= ============= ==================== ======= =====================
 
-In run ``signoff-1`` the skew of ``clk`` at the top was 51.6 ps at SS, 35.4 ps
-at TT and 27.1 ps at FF, and the skew between the registers at the ports
-was 27.4 ps at SS, 18.1 ps at TT and 12.2 ps at FF. The worst clock pin
-slew was 26.0 ps at TT.
-In run ``signoff-2`` the skew of ``clk`` at the top is 44.4 ps at SS.
-Inside the tile the mean arrival of ``clk`` is 155.0 ps at SS, 114.8 ps at
-TT and 92.4 ps at FF, and its skew 13.3 ps at SS.
+Sign-off's own mean arrival, which the port budgets count from, is taken
+midway between the early and late arrivals with the derates, on the same
+layout. Inside the tile the mean arrival of ``clk`` is 162.5 ps at SS,
+119.7 ps at TT and 95.9 ps at FF, and its skew 15.5 ps at SS (release 1.2's
+tile, which release 1.3 keeps). Release 1.3's top arrives 41 ps later than
+release 1.2's at SS (402.7 ps), since its tighter skew limit balances the
+early branches to the latest (``runs/clock-1.rst``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -395,7 +393,7 @@ its domain to ``scan_out[j]``. The reset synchronizers are the only
 registers outside the chains.
 
 The lengths were traced on the routed netlists and shifted through each
-chain by ``make own-checks`` (``signoff-2``, the same as in ``signoff-1``):
+chain by ``make own-checks`` (``signoff-4``, the same as in every release):
 
 ========== ========== ============ ================== =================
 Chains     Clock      Tile flops   Flops of the top   Top chain length
@@ -423,17 +421,18 @@ shift too.
 Crosstalk
 ---------
 
-Sign-off grounds the coupling capacitance. Release 1.2 is also timed on a
-worst-case bound of it, with the coupling of sign-off's extraction times 0
-on early arrivals and times 2 on late ones (``make crosstalk``; the plan,
-"Crosstalk bound"). On the layouts of run ``signoff-3``:
+Sign-off grounds the coupling capacitance. Each release since 1.2 is also
+timed on a worst-case bound of it, with the coupling of sign-off's
+extraction times 0 on early arrivals and times 2 on late ones
+(``make crosstalk``, and the plan, "Crosstalk bound"). On the layouts of
+run ``signoff-4``:
 
 =========== ================ ================ ============================
 Level       Setup at SS      Hold, worst      Through the tile inputs
 =========== ================ ================ ============================
 tile        +3.5 ps          +7.5 ps
-top         −3.8 ps          +8.3 ps
-flat        +3.5 ps          +8.3 ps          +20.3 ps or more, hold
+top         −5.3 ps          +8.2 ps
+flat        +3.5 ps          +8.2 ps          +22.7 ps or more, hold
 =========== ================ ================ ============================
 
 The top's setup on the bound misses on three object inputs, with the

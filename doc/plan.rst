@@ -152,17 +152,18 @@ group. At the top almost every register sits behind one of 31 gates on
 The least insertion that the floorplan allows follows from its distances.
 The farthest tile pin (column 1, south row) lies 430 µm from the ``clk``
 pin, and the farthest registers (the south end of the east strip) about
-540 µm. A ``BUFx24`` repeater in SLVT driving wires of double width and
-spacing on M6 and M7 covers 100 µm in about 30 ps at SS
-(``runs/clock-1.rst``, run B). After the port's own 35 ps, a tile pin can
-be reached in about 170 ps, and the tile's registers 135 to 161 ps later.
-The top's gated registers need about 200 ps to their gate, 26 ps through it
-and up to 130 ps through the gate's own tree. The least mean arrival of
-``clk`` at the top's registers is therefore about 310 to 330 ps at SS,
-against 403 ps in release 1.2 (late arrival, without the derates). A tile
-tree of SLVT buffers measured 17 ps shorter at global route, which does not
-pay for rebuilding and signing off the tile again, so the tile keeps its
-tree.
+540 µm. Repeaters of ``BUFx24`` and ``BUFx16f`` in SLVT, driving wires of
+double width and spacing on M6 and M7 every 50 to 150 µm, reach the
+farthest tile pin in about 180 ps at SS on sign-off's extraction (run B of
+``runs/clock-1.rst``, without its pad buffers: 153 µm from the root to the
+centre node in 72 ps, and 121 µm from a spine head to a quarter node in
+25 ps). The tile's registers follow 135 to 161 ps later. The top's gated
+registers need about 200 ps to their gate, 26 ps through it and up to
+130 ps through the gate's own tree. The least mean arrival of ``clk`` at
+the top's registers is therefore about 320 to 350 ps at SS, against
+402.7 ps in release 1.2 (late arrival, without the derates). A tile tree
+of SLVT buffers measured 17 ps shorter at global route, which does not pay
+for rebuilding and signing off the tile again, so the tile keeps its tree.
 
 The flow can build a designed distribution at the top
 (``CLOCK_TREE = trunk``, ``flow/topo_top/clock_trunk.tcl``). A root buffer

@@ -1,6 +1,91 @@
 Releases
 ========
 
+1.3
+---
+
+Release 1.3 is commit 0090857: the layouts of the clean-checkout run
+``signoff-4`` (``runs/signoff-4.rst``), built from the frozen RTL of commit
+d672826 by that commit's flow, and released by
+``signoff run signoff/NAME.toml --release`` at both levels at the same
+commit on those layouts. It changes the top's clock tree. The RTL, the
+testbench, the tile, the outlines, the sign-off limits, the
+uncertainties, derates, port budgets and the bound's reading of port paths
+are those of 1.2.
+
+What changed against 1.2:
+
+* the top's clock tree is built with a skew limit of 12 ps instead of 25
+  ps, so that the tree builder no longer leaves registers of one unit apart
+  for setup, which the routed repair padded with hold cells on the
+  crosstalk bound (``runs/clock-1.rst``, run C);
+* ``make clock-report`` measures both levels' clock trees, the clock's
+  share of the power and the hold cells by class, with what each class's
+  hold need is made of;
+* the plan derives the least insertion that the floorplan allows, and the
+  flow can build a designed distribution at the top
+  (``CLOCK_TREE = trunk``), which the release does not take;
+* the clock rule check takes the rules of a level as a list;
+* ``make handoff`` ran on the released layouts, and the integration guide
+  gives that run's clock figures.
+
+============ ======================= ==========================================
+Level        Release verdict         Sign-off figures (1.2 in brackets)
+============ ======================= ==========================================
+topo_tile    SIGNOFF PASS, release   unchanged: the layout is byte for byte
+                                     1.2's
+topo_top     SIGNOFF PASS, release   setup +72.2 ps (+63.3), hold +8.9 ps
+                                     (+9.0), IR 0.84% (0.84%), 120.7 mW
+                                     (120.6), 4,779.5 µm² of cells (4,992.9),
+                                     35,474 logic cells (38,760)
+============ ======================= ==========================================
+
+Against the goals of this release (1.2 in brackets):
+
+================================= ========================== =====================
+Goal                              Measured                   Met
+================================= ========================== =====================
+top's mean arrival of ``clk`` at  443.6 ps (402.7); the plan no
+SS cut toward the plan's estimate estimates 320 to 350 ps
+top hold cells ≤ 5,000            7,546 (10,845)             no
+hold on the bound ≥ 0 everywhere  tile +7.5, top +8.2, flat  yes
+                                  +8.2 ps
+setup on the bound ≥ 0            tile +3.5, top −5.3        no, in the top
+                                  (−3.8), flat +3.5 ps
+top power below 1.2's             own cells 2.83 mW (2.79),  no
+                                  clock 45.9% of it (44.4%)
+================================= ========================== =====================
+
+The skew limit took the hold cells of ``u_result``'s, ``u_counters``' and
+the scan paths, and of the paths from ``u_input`` into ``u_broadcast``,
+from 5,582 to 2,046, but the tighter tree arrives later, its clock power
+rose by 5%, and the object inputs and the results out of the tiles keep
+about 1,900 hold cells each. The designed trunks reached the tile pins in
+about 200 ps, but their pad buffers stood on branches of their own and
+left 15,657 hold cells and hold on the bound at FF unrepaired (run B).
+Closing the goals needs a distribution in which the tile pins share their
+tree with the registers that exchange data with them, with no pads on
+branches of their own. That is a rebuild of the top's tree stage, not a
+setting.
+
+For integration, against 1.2: the pins, outlines, port budgets, view
+names and the tile are unchanged; the top's insertion delay rose by 41 ps
+at SS, which the views carry and the integration guide gives; the
+hand-off views are those of the released layouts.
+
+Known weaknesses:
+
+* the goals above that are not met;
+* the bound is the worst case within one transition; the coupling between
+  the top's wires and the tiles' own wires, glitch noise and the
+  aggressors' timing windows are not analysed;
+* port paths take the pessimistic reading of the bound;
+* the router's crosstalk cures were not tried again;
+* the tile's utilization is 0.2 points below the upper edge of its range;
+* flat timing runs in the router's timer;
+* sign-off's DRC samples windows, and ASAP7 has no LVS deck;
+* two mutants of the top's draw survive.
+
 1.2
 ---
 

@@ -421,7 +421,9 @@ the trunks.
 On the crosstalk bound, run C holds +8.2 ps in the top and flat (hold)
 and misses setup at SS by 5.3 ps in the top (1.2: 3.8 ps), again on object
 inputs into ``u_input``, and holds +3.5 ps flat. Release 1.3 takes run C's
-setting.
+setting, and its clean-checkout run (``runs/signoff-4.rst``) rebuilt run
+C's routed top byte for byte, so the figures of run C above are those of
+the released layouts.
 
 Tree stage alone (run G)
 ~~~~~~~~~~~~~~~~~~~~~~~~

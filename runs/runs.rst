@@ -262,6 +262,46 @@ give the causes and fixes.
      -
      - 0 (deck: 0)
      - both SIGNOFF PASS, release
+   * - ``clock-1`` B
+     - 6cb88a2
+     - top
+     - routed rounds, ``CLOCK_TREE = trunk``
+     - bound top +0.8 (before the reroute)
+     -
+     - bound at FF −50.1 (not closed)
+     -
+     -
+     - designed trunks; 43,880 logic cells, 15,657 hold cells; dropped
+   * - ``clock-1`` C
+     - 6cb88a2
+     - top
+     - routed rounds, ``CTS_MAX_SKEW = 12``
+     - bound top −5.3, flat +3.5
+     - bound top −14.2
+     - bound top +8.2, flat +8.2
+     -
+     -
+     - 35,490 logic cells, 7,546 hold cells (10,845); taken for release 1.3
+   * - ``signoff-4``
+     - 0090857
+     - tile, top
+     - clean-checkout sign-off
+     - tile +48.8, top +72.2 (sign-off); bound tile +3.5, top −5.3, flat +3.5
+     - bound top −14.2
+     - tile +12.9, top +8.9 (sign-off); bound tile +7.5, top +8.2, flat +8.2
+     -
+     - 0 (deck: 0)
+     - both SIGNOFF PASS; tile unchanged; top 35,474 logic cells, 4,779.5 µm²
+   * - ``release-1.3``
+     - 0090857
+     - tile, top
+     - ``--release`` on ``signoff-4``'s layouts
+     - tile +48.8, top +72.2
+     - 0
+     - tile +12.9, top +8.9
+     -
+     - 0 (deck: 0)
+     - both SIGNOFF PASS, release
 
 Records
 -------
@@ -289,4 +329,6 @@ Records
   figures on the bound and its release runs.
 * ``runs/clock-1.rst``: the clock trees of both levels, the clock's share of
   the power and the hold cells by class, with what each class's hold need
-  is made of, in release 1.2.
+  is made of, in release 1.2, and runs A to G of release 1.3's clock tree.
+* ``runs/signoff-4.rst``: the clean-checkout sign-off of release 1.3 and
+  its release runs.
