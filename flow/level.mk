@@ -16,7 +16,7 @@ STAGE := $(PYTHON) scripts/stage.py
 COMMON := $(addprefix flow/common/,setup.tcl database.tcl scan.tcl hold_classes.tcl check_case.tcl) flow/$(LEVEL)/config.mk $(ROUTER_SETTINGS) $(MACRO_LIBS)
 CONSTRAINTS := constraints/topo_clocks.sdc constraints/topo_scan_ports.sdc $(wildcard constraints/$(DESIGN_NAME)_*.sdc)
 
-.PHONY: synth synth-variant floorplan place scan slices repair abstract equivalence picture
+.PHONY: synth synth-variant floorplan place spares scan slices repair abstract equivalence picture
 
 # Synthesis
 synth:
@@ -50,10 +50,20 @@ place: floorplan
 	  --outputs $(BUILD_DIR)/2_place.def -- \
 	  $(PNR_RUN) flow/$(LEVEL)/place.tcl
 
+# ECO reserve: spare-cell islands within reach of every register
+SPARE_VARIABLES := SPARE_ISLAND_GRID SPARE_COVER_REACH SPARE_GRID SPARE_FLOP SPARE_FLOPS SPARE_GATES SPARE_TIE_HI SPARE_TIE_LO
+
+spares: place
+	$(STAGE) $(BUILD_DIR)/stamps/spares --log $(BUILD_DIR)/logs/2_spares.log \
+	  --inputs $(BUILD_DIR)/2_place.def $(COMMON) flow/common/spares.tcl flow/common/spares_stage.tcl scripts/spare_islands.py \
+	  --variables $(SPARE_VARIABLES) \
+	  --outputs $(BUILD_DIR)/2_spares.def -- \
+	  $(PNR_RUN) flow/common/spares_stage.tcl
+
 # Scan chains by location
-scan: place
+scan: spares
 	$(STAGE) $(BUILD_DIR)/stamps/scan --log $(BUILD_DIR)/logs/3_scan.log \
-	  --inputs $(BUILD_DIR)/2_place.def $(COMMON) flow/$(LEVEL)/scan.tcl \
+	  --inputs $(BUILD_DIR)/2_spares.def $(COMMON) flow/$(LEVEL)/scan.tcl \
 	  --outputs $(BUILD_DIR)/3_scan.def $(BUILD_DIR)/3_scan.v -- \
 	  $(PNR_RUN) flow/$(LEVEL)/scan.tcl
 

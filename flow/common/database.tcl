@@ -94,3 +94,15 @@ proc check_supplies_and_macros {} {
   }
   puts "check: every supply pin connected, [llength $macros] macros legal"
 }
+
+# Keep every spare, the flops too, from repair and resizing once the clock tree is built
+proc keep_spares {} {
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "spare_*" [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  puts "spares: $kept spare cells kept"
+}

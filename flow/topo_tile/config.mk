@@ -52,3 +52,17 @@ export SCAN_CHAINS = 16
 export SCAN_SHARES = clk 14 ring_clk 2
 export SCAN_BALANCE_PCT = 10
 export SCAN_AVOID_LAST = *first_stage*
+
+# ECO reserve (plan, "ECO reserve"): eight islands on a 4 x 2 grid, every point of the core within 26 um of one
+# (the reach, checked after layout); per island two scan flops on clk, gates in LVT and tie cells, and two flops on
+# ring_clk in the islands nearest to most ring registers
+export SPARE_ISLAND_GRID = 4 2
+export SPARE_REACH = 26
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export SPARE_FLOPS = clk 2 ring_clk 2
+export SPARE_GATES = INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2xp5_ASAP7_75t_L 2 NOR2xp33_ASAP7_75t_L 2 \
+  AOI21xp5_ASAP7_75t_L 1 OAI21xp5_ASAP7_75t_L 1 AOI22xp5_ASAP7_75t_L 1 OAI22xp5_ASAP7_75t_L 1 \
+  XOR2xp5_ASAP7_75t_L 1 XNOR2xp5_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1
+export SPARE_TIE_HI = TIEHIx1_ASAP7_75t_R
+export SPARE_TIE_LO = TIELOx1_ASAP7_75t_R
+export SPARE_MIN_PCT = 0.5

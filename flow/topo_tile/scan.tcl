@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
-load_stage 2_place
+load_stage 2_spares
 
 stitch_scan_chains $::env(SCAN_SHARES)
 

@@ -80,10 +80,10 @@ foreach unit $pipeline {
   set x [expr {$x + $width}]
 }
 
-# Keep a free list of each row, with taps and endcaps already in it
+# Keep a free list of each row, with taps, endcaps and the fixed spare cells already in it
 set occupied [lrepeat $row_count {}]
 foreach inst [$block getInsts] {
-  if {![string match "TAPCELL*" [[$inst getMaster] getName]]} {
+  if {![string match "TAPCELL*" [[$inst getMaster] getName]] && [$inst getPlacementStatus] ne "FIRM"} {
     continue
   }
   set box [$inst getBBox]

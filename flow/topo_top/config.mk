@@ -94,3 +94,18 @@ CLOCK_TRUNK_VARIABLES = CLOCK_TREE TRUNK_TREE_BUFFERS TRUNK_BUFFER TRUNK_NODE_BU
 
 # Routing, with clock trunks allowed onto M7, the one layer that crosses the tiles
 export CLOCK_ROUTING_LAYERS = M4-M7
+
+# ECO reserve (plan, "ECO reserve"): islands within 28 um of every top register, checked at 35 um after layout;
+# per island one scan flop on clk, gates in LVT without the barred xp sizes and tie cells, and two flops on ring_clk
+# in the islands nearest to most ring registers
+export SPARE_COVER_REACH = 28
+export SPARE_REACH = 35
+export SPARE_GRID = 4.32
+export SPARE_FLOP = SDFHx1_ASAP7_75t_R
+export SPARE_FLOPS = clk 1 ring_clk 2
+export SPARE_GATES = INVx2_ASAP7_75t_L 2 BUFx2_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 2 NOR2x1_ASAP7_75t_L 2 \
+  AOI21x1_ASAP7_75t_L 1 OAI21x1_ASAP7_75t_L 1 AOI22x1_ASAP7_75t_L 1 OAI22x1_ASAP7_75t_L 1 \
+  XOR2x1_ASAP7_75t_L 1 XNOR2x1_ASAP7_75t_L 1 AO22x1_ASAP7_75t_L 1
+export SPARE_TIE_HI = TIEHIx1_ASAP7_75t_R
+export SPARE_TIE_LO = TIELOx1_ASAP7_75t_R
+export SPARE_MIN_PCT = 1.0

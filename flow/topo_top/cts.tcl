@@ -138,6 +138,9 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 }
 puts "cts: $links scan links moved to follow the clock leaves"
 
+# Keep the spare flops too from repair and resizing, now that the tree reaches them
+keep_spares
+
 # Time the ports against the built tree
 set ::clock_tree_built 1
 load_constraints

@@ -2,7 +2,7 @@
 
 source $::env(FLOW_DIR)/common/setup.tcl
 source $::env(FLOW_DIR)/common/scan.tcl
-load_stage 2_place
+load_stage 2_spares
 
 set block [ord::get_db_block]
 
@@ -35,6 +35,10 @@ foreach {source share} $::env(SCAN_SHARES) {
     foreach flop $band {
       [$flop findITerm SI] connect $net
       set net [[$flop findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "scan_net_[$flop getName]"]
+        [$flop findITerm QN] connect $net
+      }
     }
     $output connect $net
     puts "scan: chain $chain on $source holds [llength $band] top flops after the tiles"
