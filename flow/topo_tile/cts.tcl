@@ -40,6 +40,19 @@ set_wire_rc -clock -layer M5
 # Build both trees, gated branches balanced against the free ones
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) -apply_ndr none {*}$::env(CTS_TREE_ARGS)
 
+# Order each scan chain's runs by leaf clock net, now that the leaves are known, so that most shift links launch
+# and capture on one leaf and need no hold cell
+source $::env(FLOW_DIR)/common/scan.tcl
+set links 0
+for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+  set runs [chain_runs [[$block findBTerm "scan_in\[$chain\]"] getNet]]
+  foreach run $runs {
+    incr links [reorder_by_leaf $run]
+  }
+  puts "cts: chain $chain holds [llength [concat {*}$runs]] flops in [llength $runs] runs"
+}
+puts "cts: $links scan links moved to follow the clock leaves"
+
 # Route every clock net with double spacing
 source $::env(FLOW_DIR)/common/clock_rule.tcl
 apply_clock_rule $::env(CLOCK_RULE)
