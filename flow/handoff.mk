@@ -19,9 +19,9 @@ HANDOFF_SDC_func = $(FUNC_SDC)
 HANDOFF_SDC_shift = $(SHIFT_SDC)
 export HANDOFF_SPEF = $(HANDOFF_BASE).spef
 
-.PHONY: handoff-level handoff-copy handoff-abstract handoff-spef handoff-netlist handoff-sdc handoff-readback handoff-level-check
+.PHONY: handoff-level handoff-copy handoff-abstract handoff-spef handoff-netlist handoff-sdc handoff-spares handoff-readback handoff-level-check
 
-handoff-level: handoff-readback
+handoff-level: handoff-readback handoff-spares
 	@echo "hand-off of $(DESIGN_NAME): done"
 
 # Copy the layout, abstract, timing views and final netlist as the flow wrote them
@@ -50,6 +50,12 @@ handoff-netlist: handoff-copy
 	@echo "hand-off of $(DESIGN_NAME): writing the netlist with physical cells"
 	$(call logged,$(HANDOFF_WORK)/$(DESIGN_NAME)_netlist.log,env HANDOFF_NETLIST=$(HANDOFF_BASE)_physical.v $(PNR_RUN) flow/common/handoff/netlist.tcl)
 	grep "^saved" $(HANDOFF_WORK)/$(DESIGN_NAME)_netlist.log
+
+# List the spare cells of the ECO reserve with their islands, places and clocks, from the final layout
+handoff-spares:
+	@echo "hand-off of $(DESIGN_NAME): listing the spare cells"
+	mkdir -p $(HANDOFF_DIR)
+	$(PYTHON) scripts/spare_list.py --def $(BUILD_DIR)/final.def --out $(HANDOFF_BASE)_spares.csv
 
 # Write each mode's constraints from the final database after the tree
 handoff-sdc: handoff-spef
@@ -83,7 +89,7 @@ else
 HANDOFF_TARGET ?= handoff-files
 HANDOFF_FILES = $(foreach design,$(HANDOFF_DESIGNS),$(design).gds $(design).lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(design)_$(call lowercase,$(corner)).lib) \
-  $(design).v $(design)_physical.v $(design).spef $(foreach mode,$(HANDOFF_MODES),$(design)_$(mode).sdc) \
+  $(design).v $(design)_physical.v $(design).spef $(foreach mode,$(HANDOFF_MODES),$(design)_$(mode).sdc) $(design)_spares.csv \
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),reports/$(design)_$(mode)_$(call lowercase,$(corner)).rpt)))
 
 .PHONY: handoff handoff-files handoff-check

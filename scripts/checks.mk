@@ -81,14 +81,19 @@ TOP_STRAPS := --supply-straps M8 M9
 CLOCK_RULE_CHECK = $(PYTHON) scripts/check_clock_rule.py --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 TOP_CLOCK_RULES ?= clock_double_spacing
 
+# The ECO reserve: the kit's cells at every Vt, and at the top the tile's abstract, whose area stays out of the share
+SPARE_CHECK = $(PYTHON) scripts/check_spares.py
+SPARE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FINAL_TILE_LEF ?= build/tile/topo_tile.lef
+
 .PHONY: final-checks final-checks-tile final-checks-top
 .PHONY: final-floorplan-tile final-slices-tile final-vt-share-tile final-floorplan-top final-vt-share-top
-.PHONY: final-clock-rule-tile final-clock-rule-top
+.PHONY: final-clock-rule-tile final-clock-rule-top final-spares-tile final-spares-top
 
 final-checks: final-checks-tile final-checks-top
 
 # Tile
-final-checks-tile: final-floorplan-tile final-slices-tile final-vt-share-tile final-clock-rule-tile
+final-checks-tile: final-floorplan-tile final-slices-tile final-vt-share-tile final-clock-rule-tile final-spares-tile
 
 final-floorplan-tile:
 	$(PYTHON) scripts/check_floorplan.py --level topo_tile --def $(FINAL_TILE_DEF) --final \
@@ -105,8 +110,12 @@ final-vt-share-tile:
 final-clock-rule-tile:
 	$(CLOCK_RULE_CHECK) --rule clock_double_spacing --def $(FINAL_TILE_DEF) --layers M1 M2 M3 M4 M5 M6 --report $(FINAL_TILE_REPORTS)/final_clock_rule.rpt
 
+final-spares-tile:
+	$(SPARE_CHECK) --def $(FINAL_TILE_DEF) --netlist $(FINAL_TILE_NETLIST) --settings flow/topo_tile/config.mk \
+	  --lef $(SPARE_LEFS) --report $(FINAL_TILE_REPORTS)/final_spares.rpt
+
 # Top
-final-checks-top: final-floorplan-top final-vt-share-top final-clock-rule-top
+final-checks-top: final-floorplan-top final-vt-share-top final-clock-rule-top final-spares-top
 
 final-floorplan-top:
 	$(PYTHON) scripts/check_floorplan.py --level topo_top --def $(FINAL_TOP_DEF) --final \
@@ -118,6 +127,10 @@ final-vt-share-top:
 
 final-clock-rule-top:
 	$(CLOCK_RULE_CHECK) --rule $(TOP_CLOCK_RULES) --def $(FINAL_TOP_DEF) --layers M1 M2 M3 M4 M5 M6 M7 --report $(FINAL_TOP_REPORTS)/final_clock_rule.rpt
+
+final-spares-top:
+	$(SPARE_CHECK) --def $(FINAL_TOP_DEF) --netlist $(FINAL_TOP_NETLIST) --settings flow/topo_top/config.mk \
+	  --lef $(SPARE_LEFS) $(FINAL_TILE_LEF) --report $(FINAL_TOP_REPORTS)/final_spares.rpt
 
 # Clock tree, clock power and hold cells of each level's final layout, on sign-off's extraction
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --jobs 3

@@ -8,6 +8,9 @@ import sys
 
 ROUTER = shlex.split(os.environ.get("PNR_COMMAND", "")) + ["flow/common/check_case.tcl"]
 TECH_LEF = os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"), "lef", "asap7_tech_1x_201209.lef")
+CELL_LEFS = [os.path.join(os.path.dirname(TECH_LEF), f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+SPARE_CHECK = ["scripts/check_spares.py", "--settings", "tests/cases/flow_spares_settings.mk",
+               "--lef", *CELL_LEFS, "tests/cases/flow_final_block.lef"]
 
 CASES = [
     ("floorplan good case", 0, None,
@@ -101,6 +104,36 @@ CASES = [
      ["scripts/check_vt_share.py", "tests/cases/flow_vt_final_good.v", "--settings", "flow/topo_top/config.mk"]),
     ("final vt share bad case", 1, ["left out: 11 taps, fillers and decaps", "FAIL, SLVT 30.0% of 10 cells"],
      ["scripts/check_vt_share.py", "tests/cases/flow_vt_final_bad.v", "--settings", "flow/topo_tile/config.mk"]),
+    ("spares good case", 0, ["pass, counts: 2 of 2 islands hold the 2 gates of SPARE_GATES",
+                             "pass, counts: 2 islands numbered 00 to 01, 2 wanted on the 2 x 1 grid",
+                             "pass, reach: largest distance 10.879 um from a register to its nearest island's centre, "
+                             "ring_reg to island 00, limit 12 um",
+                             "pass, clocks: 3 of 3 spare flops on their clock's tree (2 clk, 1 ring_clk)",
+                             "pass, area: reserve 1.502 um2, 42.92% of 3.50 um2 of own cells (left out 1 block instances",
+                             "spares: all passed"],
+     SPARE_CHECK + ["--def", "tests/cases/flow_spares_good.def", "--netlist", "tests/cases/flow_spares_good.v"]),
+    ("spares bad case", 1, ["FAIL, counts: 1 of 2 islands hold the 2 gates of SPARE_GATES, such as island 01 missing 1 NAND2xp5",
+                            "FAIL, ties: 6 of 7 gate and flop data inputs on their island's low net, such as spare_i00_g01 B on din",
+                            "FAIL, outputs: 2 of 3 spare gate outputs unconnected, such as spare_i01_g00 Y on eco_net",
+                            "FAIL, reach: largest distance 21.449 um from a register to its nearest island's centre, far_reg",
+                            "such as spare_i01_ff_clk_0 CLK through clock gate icg0",
+                            "such as spare_i00_ff_ring_clk_0 SE reaching port en, not scan_en",
+                            "FAIL, area: reserve 1.443 um2, 22.45% of 6.43 um2 of own cells",
+                            "such as spare_i00_tie_hi of TIEHIx1_ASAP7_75t_R in the layout, TIEHIx1_ASAP7_75t_L in the netlist",
+                            "1 of them not in the layout, such as spare_i01_g02", "spares: 9 failed"],
+     SPARE_CHECK + ["--def", "tests/cases/flow_spares_bad.def", "--netlist", "tests/cases/flow_spares_bad.v"]),
+    ("spares missing layout case", 1, ["FAIL, could not run: FileNotFoundError: missing layout tests/cases/flow_spares_missing.def"],
+     SPARE_CHECK + ["--def", "tests/cases/flow_spares_missing.def", "--netlist", "tests/cases/flow_spares_good.v"]),
+    ("spares without spares case", 1, ["FAIL, no spare instances (spare_*) in tests/cases/flow_floorplan_good.def"],
+     SPARE_CHECK + ["--def", "tests/cases/flow_floorplan_good.def", "--netlist", "tests/cases/flow_spares_good.v"]),
+    ("spares unparsed settings case", 1, ["FAIL, could not run: Unparsed: tests/cases/flow_spares_unparsed_settings.mk: "
+                                          "unparsed SPARE_GATES"],
+     ["scripts/check_spares.py", "--settings", "tests/cases/flow_spares_unparsed_settings.mk", "--lef", *CELL_LEFS,
+      "tests/cases/flow_final_block.lef", "--def", "tests/cases/flow_spares_good.def", "--netlist", "tests/cases/flow_spares_good.v"]),
+    ("spare list good case", 0, ["spare list: 11 spares in 2 islands (4 gates, 4 tie cells, 3 flops: 2 on clk, 1 on ring_clk)"],
+     ["scripts/spare_list.py", "--def", "tests/cases/flow_spares_good.def", "--out", "build/check_cases/flow_spares.csv"]),
+    ("spare list missing layout case", 1, ["spare list: FAIL, missing layout tests/cases/flow_spares_missing.def"],
+     ["scripts/spare_list.py", "--def", "tests/cases/flow_spares_missing.def", "--out", "build/check_cases/flow_spares_missing.csv"]),
     ("supply and macro good case", 0, ["every supply pin connected, 2 macros legal"],
      {"CASE_DEF": "tests/cases/flow_supply_good.def"}),
     ("unconnected supply case", 1, ["supply pins unconnected"],
