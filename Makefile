@@ -117,3 +117,12 @@ signoff:
 
 # Hand-off views of both levels
 include flow/handoff.mk
+
+# Metal-only ECO of one level: make eco-tile ECO_PATCH=eco/NAME.patch, or eco-top
+.PHONY: eco-tile eco-top
+eco-tile:
+	$(TILE) patch
+
+eco-top:
+	$(TILE) views gds
+	$(TOP) patch

@@ -137,3 +137,23 @@ crosstalk:
 final-picture:
 	env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=$(BUILD_DIR)/final.png \
 	  PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) openroad -no_splash -exit flow/common/picture.tcl
+
+# Metal-only ECO: a patch of connections to spare cells (eco/NAME.patch) applied to the final layout, written with
+# its GDS and netlist as a variant beside the release build, in build/BUILD_NAME_NAME
+ECO_PATCH ?=
+PATCH_DIR = build/$(BUILD_NAME)_$(basename $(notdir $(ECO_PATCH)))
+
+.PHONY: patch
+
+patch: final
+	@test -n "$(ECO_PATCH)" || { echo "patch: give ECO_PATCH=eco/NAME.patch"; exit 1; }
+	$(STAGE) $(PATCH_DIR)/stamps/patch --log $(PATCH_DIR)/logs/patch.log \
+	  --inputs $(BUILD_DIR)/final.def $(ECO_PATCH) $(BACKEND_INPUTS) flow/common/patch.tcl \
+	  --variables PHYSICAL_CELLS \
+	  --outputs $(PATCH_DIR)/final.def $(PATCH_DIR)/final.v $(PATCH_DIR)/final.spef -- \
+	  env LEVEL=$(LEVEL) BUILD_DIR=$(PATCH_DIR) PATCH_BASE=$(BUILD_DIR) PATCH_FILE=$(ECO_PATCH) $(PNR_RUN) flow/common/patch.tcl
+	$(STAGE) $(PATCH_DIR)/stamps/gds --log $(PATCH_DIR)/logs/gds.log \
+	  --inputs $(PATCH_DIR)/final.def scripts/gds_merge.py \
+	  --outputs $(PATCH_DIR)/final.gds -- \
+	  $(GDS_PYTHON) scripts/gds_merge.py --def $(PATCH_DIR)/final.def --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(GDS_LEFS) --gds $(GDS_CELLS) --top $(DESIGN_NAME) --out $(PATCH_DIR)/final.gds

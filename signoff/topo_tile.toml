@@ -2,10 +2,14 @@
 include = "signoff/topo_tile.limits.toml"
 design = "designs/topo_tile.json"
 
+# The layout under judgement: the release build, or a metal-only ECO variant beside it (-D layout=build/NAME)
+[vars]
+layout = "build/tile"
+
 [files]
 synth = "build/tile/synth/topo_tile.v"
-def = "build/tile/final.def"
-gds = "build/tile/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -2,10 +2,14 @@
 include = "signoff/topo_top.limits.toml"
 design = "design.json"
 
+# The layout under judgement: the release build, or a metal-only ECO variant beside it (-D layout=build/NAME)
+[vars]
+layout = "build/top"
+
 [files]
 synth = "build/top/synth/topo_top.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
