@@ -14,10 +14,12 @@ foreach inst [$block getInsts] {
 }
 unset_dont_touch [get_cells $fixed]
 
-# Buffer each input that reaches a gate or a register directly, so that every switching port has a driver of its own
+# Buffer each port that meets a gate or a register directly, so that every switching port has a driver or load of
+# its own; output buffers are kept, because setup repair takes out buffers that gain no time
 set buffered 0
+set kept {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $::env(CLOCK_PORTS) [$bterm getName]] >= 0} {
+  if {[$bterm getSigType] ne "SIGNAL" || [lsearch -exact $::env(CLOCK_PORTS) [$bterm getName]] >= 0} {
     continue
   }
   set net [$bterm getNet]
@@ -27,12 +29,21 @@ foreach bterm [$block getBTerms] {
       set direct 1
     }
   }
-  if {$direct} {
-    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER)
-    incr buffered
+  if {!$direct} {
+    continue
   }
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell $::env(PORT_BUFFER) -buffer_name port_out -net_name port_out
+    lappend kept [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  } else {
+    insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER)
+  }
+  incr buffered
 }
-puts "cts: $buffered input ports buffered"
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+puts "cts: $buffered ports buffered, [llength $kept] output buffers kept"
 
 # Estimate clock wires on M5, where the trunks run, instead of the kit's average
 set_wire_rc -clock -layer M5
