@@ -34,7 +34,8 @@ def read_hold_lines(lines, source):
 
 
 def unit(pin):
-    return re.split(r"[./]", pin, maxsplit=1)[0]
+    name = re.split(r"[./]", pin, maxsplit=1)[0]
+    return "spares" if name.startswith("spare_i") else name
 
 
 def classify(record, block_master):
