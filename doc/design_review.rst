@@ -277,3 +277,42 @@ repair cells, own checks and timing against the requirements.
        the integration guide gives its figures.
      - The plan, "Clocks and reset"; ``runs/clock-1.rst``;
        ``doc/integration.rst``; ``doc/handoff.rst``
+   * - C14
+     - Neither level had spare cells, and nothing in the flow, the plan or
+       the hand-off named them, so a fix found after the base masks would
+       have needed a respin of both levels.
+     - high
+     - Both levels carry an ECO reserve from release 1.4: eight islands in
+       the tile and 38 in the top, each with 14 gates, a tie pair and scan
+       flops, within 26 µm (tile) and 35 µm (top) of every register.
+       ``make final-checks`` checks it and ``make handoff`` lists it.
+     - The plan, "ECO reserve"; ``runs/signoff-5.rst``;
+       ``reports/final_spares.rpt``
+   * - C15
+     - The only ECO stage was the routed hold repair, which adds, moves and
+       resizes cells. No stage changed wiring alone, and no run showed that
+       one would pass sign-off.
+     - high
+     - A metal-only ECO stage (``make eco-tile``, ``make eco-top``) takes a
+       patch from ``eco/``, reroutes only the touched nets and writes a
+       variant with its GDS and netlist. A trial patch at each level passed
+       sign-off.
+     - ``runs/eco-1.rst``; ``flow/README.rst``, "Metal-only ECO"
+   * - C16
+     - Sign-off can judge a metal-only change with ``[frozen]``, but the
+       project had no configuration that used it.
+     - medium
+     - ``signoff/topo_tile_trial.toml`` and ``signoff/topo_top_trial.toml``
+       include each level's configuration and keep the base layers, pins and
+       outline of the release layout. The level's configuration takes the
+       layout's folder as a variable.
+     - ``runs/eco-1.rst`` (``base_layers`` passed, 0 cells added, removed,
+       resized or moved)
+   * - C17
+     - The tile routed at 58.8%, at the upper edge of 58 ± 1%, so a reserve
+       inside the frozen outline had to be paid for in area.
+     - medium
+     - The tile orders each scan chain by leaf clock net after the tree, as
+       the top did. Its hold cells fell from 784 to 463 (scan shift from 672
+       to 273), and it routes at 58.4% with 16.4 µm² of spares.
+     - ``runs/signoff-5.rst``; ``make clock-report``

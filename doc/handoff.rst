@@ -62,6 +62,9 @@ File                            Contents                                     Wri
 ``DESIGN_shift.sdc``            shift modes                                  (router), one session a mode
 ``reports/DESIGN_MODE_CORNER``  read-back of one mode at one corner, with    ``flow/common/handoff/check.tcl`` (``sta``)
 ``.rpt``                        clocks, slack and the worst paths
+``DESIGN_spares.csv``           the spare cells of the ECO reserve, one a     ``scripts/spare_list.py`` from ``BUILD/final.def``
+                                line: instance, cell, island, place,
+                                orientation and, for flops, the clock
 ``MANIFEST``                    commit and SHA-256 checksum of every file    ``make handoff-files``
                                 above
 =============================== ============================================ =================================================
@@ -227,6 +230,26 @@ No TNS is negative in any session. The sign-off figures are those of the
 sign-off reports of run ``signoff-4``, and the flow's are
 ``BUILD/reports/final.summary.rpt``. The tables of releases 1.0 and 1.1
 are in this file's history at commits fd84308 and c65932c.
+
+Spare cells
+-----------
+
+Each block carries islands of spare cells for a metal-only ECO (the plan,
+"ECO reserve"). ``DESIGN_spares.csv`` lists them from the final layout,
+with the lower-left corner of each cell in µm::
+
+    instance,cell,island,x_um,y_um,orientation,clock
+    spare_i00_ff_clk_0,SDFHx1_ASAP7_75t_R,0,12.852,13.230,FS,clk
+    spare_i00_g00,INVx2_ASAP7_75t_L,0,13.446,12.960,N,
+
+========= ======= ===== ===== ===== =========
+Block     Islands Cells Gates Flops Tie cells
+========= ======= ===== ===== ===== =========
+topo_tile 8       146   112   18    16
+topo_top  38      648   532   40    76
+========= ======= ===== ===== ===== =========
+
+The integration guide says how a metal-only ECO is made and judged.
 
 Manifest
 --------

@@ -393,19 +393,19 @@ its domain to ``scan_out[j]``. The reset synchronizers are the only
 registers outside the chains.
 
 The lengths were traced on the routed netlists and shifted through each
-chain by ``make own-checks`` (``signoff-4``, the same as in every release):
+chain by ``make own-checks`` (``signoff-5``, with the spare flops):
 
 ========== ========== ============ ================== =================
 Chains     Clock      Tile flops   Flops of the top   Top chain length
 ========== ========== ============ ================== =================
-0 to 12    clk        274          413                4,797
-13         clk        261          413                4,589
-14         ring_clk   267          438                4,710
-15         ring_clk   266          438                4,694
+0 to 12    clk        275          416                4,816
+13         clk        264          412                4,636
+14         ring_clk   268          439                4,727
+15         ring_clk   267          439                4,711
 ========== ========== ============ ================== =================
 
-The top holds 76,354 scan flops in all, 6,658 of them outside the tiles,
-and the shortest chain is 4.3% shorter than the longest. On the routed
+The top holds 76,682 scan flops in all, 6,698 of them outside the tiles,
+and the shortest chain is 3.7% shorter than the longest. On the routed
 top, chains 0 to 13 return the shifted data inverted and chains 14 and 15
 do not, so take the polarity from the netlist.
 
@@ -449,6 +449,44 @@ Views
 with the constraints of both levels by mode. The document "Hand-off views"
 (``doc/handoff.rst``) lists each file and its use.
 
+Metal-only ECO
+--------------
+
+Both blocks carry islands of spare cells (the plan, "ECO reserve"), listed
+with their places in the hand-off's ``DESIGN_spares.csv``. Every register
+of the tile lies within 26 µm of an island and every register of the top
+within 35 µm, a detour that costs a patch at most about 94 ps at SS. An
+island holds two ``INVx2``, a ``BUFx2``, two NAND2, two NOR2, an AOI21, an
+OAI21, an AOI22, an OAI22, an XOR2, an XNOR2 and an ``AO22x1`` (LVT; xp5
+and xp33 sizes in the tile, x1 in the top), a ``TIEHIx1`` and a
+``TIELOx1``, and scan flops on ``clk`` (two in the tile, one in the top).
+Two islands of each block also hold a scan flop on ``ring_clk``. A spare
+flop is already on the clock tree and on a scan chain, so a patch can take
+it without a change to either.
+
+A fix is made in the block's repository, not in the chip:
+
+1. Write the patch as ``eco/LEVEL/NAME.patch`` (``flow/README.rst``,
+   "Metal-only ECO"): the spares to use and their connections. A spare's
+   input comes off its island's tie-low net before it goes elsewhere.
+2. Run ``make eco-tile ECO_PATCH=eco/tile/NAME.patch`` or ``eco-top``. The
+   patched layout, netlist, SPEF and GDS are written to
+   ``build/LEVEL_NAME/``, beside the release build, which stays as it is.
+3. Judge it with the level's trial configuration, which compares it with
+   the release layout and fails on any change to the cells, fill, pins or
+   outline (``[frozen]`` with ``base_layers``, ``pins`` and ``outline``),
+   together with every sign-off check:
+   ``signoff run signoff/topo_tile_trial.toml -D layout=build/tile_NAME``.
+   A functional change also needs the new RTL synthesized and given as
+   ``files.synth``, so that the equivalence check compares the patched
+   netlist with it.
+4. Hand off the variant's files as the release's were. A patched tile
+   also needs its new views, and the top then needs a sign-off against
+   them.
+
+``runs/eco-1.rst`` records a trial patch at each level that passed
+sign-off this way with no cell added, removed, moved or resized.
+
 Rebuilding the block
 --------------------
 
@@ -470,6 +508,8 @@ Command                  Result
 ``make handoff``         the views of both levels in ``build/handoff``
 ``make signoff``         both levels from a clean checkout, their sign-off and the scan
                          and reset checks
+``make eco-tile``        a metal-only ECO of the tile from ``ECO_PATCH``
+``make eco-top``         a metal-only ECO of the top from ``ECO_PATCH``
 ======================== ===================================================================
 
 The tools behind each step are named in ``tools/README.rst``, and the

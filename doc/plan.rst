@@ -237,6 +237,122 @@ to ``scan_out[j]``. The top's registers all follow the last tile, so that
 every tile's scan input comes from a port or another tile, as in the RTL. Scan shift runs at 100 MHz on both clocks,
 and the scan ports have 5 ns budgets in the ``shift`` mode.
 
+ECO reserve
+-----------
+
+Each level carries islands of spare cells, so that a logic fix found after
+the base layers are made can be taken in the metal layers alone. The
+islands are built by ``flow/common/spares.tcl`` right after global
+placement, ahead of the scan stage, and are present in every final layout.
+
+The patches that this design would need are small: a compare or adder bit
+of the pair or sum engine, a mux select, an enable or mask term of a clock
+gate or of a trigger, a counter or prescaler bit, or one more state bit of
+the result or ring logic. Each needs one to four gates and at most one
+register, which gives the mix of an island:
+
+================================= ===== ================================
+Cell (tile, top)                  Count Use
+================================= ===== ================================
+``INVx2``                         2     inversion, select of a mux
+``BUFx2``                         1     drive, fan-out, delay
+``NAND2xp5``, ``NAND2x1``         2     enable and mask terms
+``NOR2xp33``, ``NOR2x1``          2     enable and mask terms
+``AOI21xp5``, ``AOI21x1``         1     and-or terms, carry
+``OAI21xp5``, ``OAI21x1``         1     or-and terms, carry
+``AOI22xp5``, ``AOI22x1``         1     mux with an inverter
+``OAI22xp5``, ``OAI22x1``         1     mux with an inverter
+``XOR2xp5``, ``XOR2x1``           1     compare, sum and counter bits
+``XNOR2xp5``, ``XNOR2x1``         1     compare bits
+``AO22x1``                        1     mux with an inverter
+``SDFHx1``                        2, 1  state or counter bit on ``clk``
+``TIEHIx1``, ``TIELOx1``          1     tied inputs, constants
+================================= ===== ================================
+
+The library has no two-input mux, so a mux is made of ``AO22x1`` or
+``AOI22`` with the select inverted by a spare ``INVx2``. The top takes the
+x1 sizes, because its don't-use list bars the fractional ones. Gates are
+LVT, the fastest flavour without the SLVT share limit, since a patch lands
+on a path that already had its timing. The flops are RVT, as are most of
+the design's. In addition two ``SDFHx1`` on ``ring_clk`` sit in the
+islands nearest to most of each level's ring registers. The ring clock's
+10 ns period leaves room for any wire across a level, so two are enough.
+
+A patch can spend about a tenth of the 941 ps period, 94 ps at SS. It adds
+one spare gate (about 20 ps) and a detour of twice the distance *d* from
+the patched net to the island. The first half is driven by the net's own
+driver and the second by the spare, each adding *k* · *c* · *d*, where *c*
+is 0.173 fF/µm on the kit's signal wire estimate and *k* is the drive's
+delay per load at SS (7.6 ps/fF for ``NAND2xp5``, 5.1 ps/fF for
+``NAND2x1``). The wire's own delay is *r* · *c* · *d*² with *r* = 32.3 Ω/µm.
+With xp5 drives on both halves the budget holds up to *d* = 27 µm, and with
+x1 drives up to 37 µm. The reach is therefore 26 µm in the tile and 35 µm
+in the top: every register of a level must lie within that Manhattan
+distance of an island's centre.
+
+The tile's registers fill its whole core, and the slice placement moves
+most of them after the spares are placed, so the tile's islands stand on a
+regular grid of 4 × 2 over the core (``SPARE_ISLAND_GRID``). Every point of
+the 99.9 × 48.9 µm core then lies within 24.7 µm of a centre. The top's
+registers stand in its strips, in the channels beside the tiles and in the
+north strip. Its islands cover them greedily on a 4.32 µm grid of
+candidate sites: each step takes the site that reaches most of the
+registers not yet reached within 28 µm, on the registers' legalized
+places after global placement. The 7 µm between 28 and 35 µm leave room
+for the moves of the later placement.
+
+Every spare input is tied to its island's ``TIELOx1``. The island's
+``TIEHIx1`` is left for a patch that needs a constant one, such as the
+non-controlling value of a NAND input. Gate outputs are left open. A spare
+flop takes its data input from the tie-low net, its scan enable from
+``scan_en`` and its clock straight from the clock port's net ahead of the
+tree, so that the tree builder makes it a sink of the ungated tree. A
+patch can therefore use it without a change to the clock tree. The scan
+stage stitches the spare flops into the chains by location with the other
+flops, so a used flop stays testable, and the next scan input is the only
+load of its output.
+
+The spares are fixed in place and never move. Gates and tie cells are set
+``dont_touch`` when they are made, and the tie nets too, so that no repair
+resizes, removes or buffers them. The flops stay free until the tree is
+built, because the tree builder refuses a ``dont_touch`` register, and are
+kept from then on.
+
+The reserve is at least 0.5% of the tile's cell area and at least 1% of the
+top's own cell area:
+
+===== ======= ===== ========= ================================ ===========================
+Level Islands Cells Area      Share of the level's own cells   Largest reach (limit)
+===== ======= ===== ========= ================================ ===========================
+tile  8       146   16.36 µm² 0.58% of 2,831 µm² (least 0.5%)  24.1 µm (26 µm)
+top   38      648   76.63 µm² 1.57% of 4,876 µm² (least 1%)    28.7 µm (35 µm)
+===== ======= ===== ========= ================================ ===========================
+
+The figures are those of the final layouts of ``signoff-5``
+(``runs/signoff-5.rst``). A tile with 16% more logic would fall under its
+share, and would need a ninth island or a larger mix.
+
+``make final-checks`` checks the reserve in the final layouts: the
+spares by kind and island, tied inputs, open outputs, the flops on their
+clock and on a scan chain, the reach and the share.
+
+In the tile, the slice placement takes the nearest free site for each
+slice register, around the spares as around the taps, and every slice
+register still lies within 2 µm of its site. The islands add 16
+flops on ``clk`` and two on ``ring_clk`` to the tile's trees and chains
+(4,374 scan flops in 16 chains of 264 to 275), and the top's add 38 and 2.
+Since the spare flops change where the chains end, the tile now buffers
+every output that meets logic directly, as the top does (11 ports).
+
+The tile pays for its reserve with scan-shift hold cells. The scan stage
+stitches by location, and links between registers on different leaves of
+the clock tree needed hold cells, 672 of the 784 in release 1.3. After the
+tree the tile now orders each chain's runs by leaf clock net, as the top
+did, so that most links launch and capture on one leaf. The routed tile
+has 463 hold cells, 273 of them on scan shift (784 and 672 in release
+1.3), and routes at 58.4% with the spares counted
+(58.8% in release 1.3).
+
 Power
 -----
 

@@ -1,6 +1,105 @@
 Releases
 ========
 
+1.4
+---
+
+Release 1.4 is commit RELEASE_COMMIT: the layouts of the clean-checkout run
+``signoff-5`` (``runs/signoff-5.rst``), built from the frozen RTL of commit
+d672826 by that commit's flow, and released by
+``signoff run signoff/NAME.toml --release`` at both levels at the same
+commit on those layouts. It adds an ECO reserve to both levels and a
+metal-only ECO stage. The RTL, the testbench, the outlines, the sign-off
+limits, the uncertainties, derates, port budgets, the bound's reading of
+port paths and the top's 12 ps skew limit are those of 1.3.
+
+What changed against 1.3:
+
+* both levels carry islands of spare gates, tie cells and scan flops,
+  built after global placement (the plan, "ECO reserve"): eight islands and
+  16.4 µm² (0.58%) in the tile, 38 islands and 76.6 µm² (1.57%) in the top,
+  with every register within 26 µm (tile) or 35 µm (top) of one;
+* ``make final-checks`` checks the reserve, and ``make handoff`` lists the
+  spare cells of each level;
+* ``make eco-tile`` and ``make eco-top`` apply a patch from ``eco/`` to the
+  final layout as a metal-only ECO, and a trial patch at each level passed
+  sign-off with ``[frozen]`` keeping the base layers, pins and outline
+  (``runs/eco-1.rst``);
+* the tile orders each scan chain by leaf clock net after the tree, which
+  pays for its reserve in hold cells, and buffers every output that meets
+  logic directly;
+* the top's routed repair runs four rounds instead of two, since a
+  round's own repair leaves nets that its timer sees without wires.
+
+============ ======================= ==========================================
+Level        Release verdict         Sign-off figures (1.3 in brackets)
+============ ======================= ==========================================
+topo_tile    SIGNOFF PASS, release   utilization 58.4% (58.8%) with the
+                                     spares, 2,831.3 µm² of cells (2,853.5),
+                                     setup +61.7 ps (+48.8), hold +11.0 ps
+                                     (+12.9), 7.29 mW (7.36), IR 0.40%
+                                     (0.48%)
+topo_top     SIGNOFF PASS, release   setup +76.1 ps (+72.2), hold +9.7 ps
+                                     (+8.9), IR 1.01% (0.84%), 119.8 mW
+                                     (120.7), 4,881.0 µm² of cells (4,779.5),
+                                     36,472 cells with the spares (35,474)
+============ ======================= ==========================================
+
+Against the goals of this release and the clock figures of 1.3 (1.3 in
+brackets):
+
+=================================== ========================== =====================
+Goal or figure                      Measured                   Met
+=================================== ========================== =====================
+reserve ≥ 0.5% of the tile's cells  0.58%                      yes
+reserve ≥ 1% of the top's own cells 1.57%                      yes
+tile within 58 ± 1% with spares     58.4%                      yes
+trial patch passes sign-off with    both levels, ``base_layers`` yes
+``[frozen]``                        passed, 0 cells changed
+hold on the bound ≥ 0 everywhere    tile +10.2, top +7.2, flat yes
+                                    +8.3 ps
+setup on the bound ≥ 0 (goal)       tile +5.1, top −3.3 (−5.3), no, in the top
+                                    flat +4.8 ps
+top's mean arrival of ``clk`` at SS 483.1 ps (443.6)           rose by 8.9%
+top hold cells                      7,491 (7,546)              within 2%
+tile hold cells                     463 (784)                  fell by 41%
+=================================== ========================== =====================
+
+The top's clock arrives 39.5 ps later, its tile pins 45.9 ps later (335.0
+against 289.1 ps), and the clock takes 48.4% of its own power (45.9%).
+At the tree stage a top with one island arrived at its latest register in
+498.2 ps, one with the gates of all 38 islands but no spare flop on
+``clk`` in 555.1 ps, and the release in 577.8 ps (1.3: 523.6 ps), so most
+of the rise comes with the islands' cells and the rest with the 38 spare
+flops, which are sinks of the ungated tree spread over the whole die. Why
+fixed cells of 76.6 µm² move the tree this much was not traced
+(``runs/signoff-5.rst``).
+
+For integration, against 1.3: the pins, outlines, port budgets and view
+names are unchanged; the tile's views and the top's insertion delay
+changed, which the views carry; the hand-off adds a spare-cell list of
+each level; a metal-only ECO is made and judged as the integration guide
+says ("Metal-only ECO").
+
+Known weaknesses:
+
+* the top's clock arrives later and its clock power is higher with the
+  reserve, and the cause inside the tree builder was not traced;
+* setup on the bound misses by 3.3 ps in the top (TNS −11.5 ps);
+* the tile's reserve stands 0.08 points over its least share, so more
+  logic in the tile needs a ninth island or a larger mix;
+* five spare flops of the top and one of the tile take their scan input
+  through cells that also drive logic, which a patch of that logic must
+  keep;
+* the trial configurations do not keep the wires of untouched nets, which
+  the router may move;
+* the bound is the worst case within one transition; the coupling between
+  the top's wires and the tiles' own wires, glitch noise and the
+  aggressors' timing windows are not analysed;
+* flat timing runs in the router's timer;
+* sign-off's DRC samples windows, and ASAP7 has no LVS deck;
+* two mutants of the top's draw survive.
+
 1.3
 ---
 

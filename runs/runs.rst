@@ -303,6 +303,37 @@ give the causes and fixes.
      - 0 (deck: 0)
      - both SIGNOFF PASS, release
 
+   * - ``eco-1``
+     - ecda5ad
+     - tile, top
+     - trial metal-only ECO on the working build's final layouts
+     - tile +61.7, top +76.1
+     - 0
+     - tile +11.0, top +9.7
+     -
+     - 0
+     - both SIGNOFF PASS with ``[frozen]``; 0 cells added, removed, moved or resized; 4 nets rerouted at each level
+   * - ``signoff-5``
+     - CLEAN_COMMIT
+     - tile, top
+     - clean checkout to sign-off, crosstalk bound and own checks
+     - tile +61.7, top +76.1; bound tile +5.1, top −3.3, flat +4.8
+     - bound top −11.5
+     - tile +11.0, top +9.7 (sign-off); bound tile +10.2, top +7.2, flat +8.3
+     -
+     - 0 (deck: 0)
+     - both SIGNOFF PASS; tile 58.4% with 16.4 µm² of spares; top 36,472 cells, 4,881.0 µm²
+   * - ``release-1.4``
+     - CLEAN_COMMIT
+     - tile, top
+     - ``--release`` on ``signoff-5``'s layouts
+     - tile +61.7, top +76.1
+     - 0
+     - tile +11.0, top +9.7
+     -
+     - 0 (deck: 0)
+     - RELEASE_VERDICT
+
 Records
 -------
 
@@ -332,3 +363,8 @@ Records
   is made of, in release 1.2, and runs A to G of release 1.3's clock tree.
 * ``runs/signoff-4.rst``: the clean-checkout sign-off of release 1.3 and
   its release runs.
+* ``runs/eco-1.rst``: the trial metal-only ECO of each level, its patch,
+  rerouted nets, frozen figures and timing.
+* ``runs/signoff-5.rst``: the clean-checkout sign-off of release 1.4, the
+  top's routed rounds, the clock and hold cells against release 1.3, and
+  the release runs.
