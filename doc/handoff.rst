@@ -101,11 +101,12 @@ view.
 ========= ================ =============== ======================
 Block     ``DESIGN.v``     Physical cells  ``DESIGN_physical.v``
 ========= ================ =============== ======================
-topo_tile 17,867           18,375          36,242
-topo_top  47,354           157,832         205,186
+topo_tile 18,550           19,728          38,278
+topo_top  36,488           150,974         187,462
 ========= ================ =============== ======================
 
-The cells of ``DESIGN_physical.v`` are the components of the final DEF.
+The cells of ``DESIGN_physical.v`` are the components of the final DEF
+(run ``signoff-5``). The top's counts include its 16 tiles.
 
 Parasitics
 ----------
@@ -141,16 +142,16 @@ analysis, exceptions, drivers and loads as the project's. Every
 ``at_mean_arrival`` call is resolved to a fixed reference pin, so each port delay counts from
 that register's clock arrival, which your timer computes at every corner.
 The pin is chosen once for SS, TT and FF together, and its arrival is
-within 0.5 ps of the mean at each (run ``signoff-4``):
+within 0.5 ps of the mean at each (run ``signoff-5``):
 
 ========= ========== ====================================================== ======= ======= =======
 Block     Clock      Reference pin                                          SS (ps) TT (ps) FF (ps)
 ========= ========== ====================================================== ======= ======= =======
-topo_tile clk        ``u_matrix.g_bank[0].g_mass[6].value[7]$_DFF_P_/CLK``  0.0     0.0     0.0
-topo_tile ring_clk   ``u_ring_node.g_window[6].high[16]$_DFF_P_/CLK``       +0.1    0.0     +0.1
-topo_top  clk        ``u_counters.rate_after[155]$_SDFF_PP0_/CLK``          −0.1    +0.1    −0.1
-topo_top  ring_clk   ``u_ring_master.u_registers.g_prescale[8]``            −0.5    −0.2    +0.1
-                     ``.factor[13]$_DFF_P_/CLK``
+topo_tile clk        ``u_pair_engine.stage_slot[38]$_SDFF_PP0_/CLK``        +0.1    +0.1    0.0
+topo_tile ring_clk   ``u_ring_node.g_window[1].low[21]$_DFF_P_/CLK``        +0.1    −0.1    −0.2
+topo_top  clk        ``u_result.g_capture[14].cond[4]$_DFF_P_/CLK``         0.0     0.0     0.0
+topo_top  ring_clk   ``u_ring_master.u_registers.g_prescale[2]``            +0.1    0.0     −0.1
+                     ``.factor[22]$_DFF_P_/CLK``
 ========= ========== ====================================================== ======= ======= =======
 
 The other differences from the project's SDC are of form only:
@@ -197,39 +198,38 @@ and you must do the same to time shift mode in an OpenSTA-based timer.
 Results
 -------
 
-On the layouts of run ``signoff-4`` (commit 0090857, release 1.3), written
-by ``make handoff`` in the same clean checkout after the release runs, the
-read-back passed in all 12 sessions and ``MANIFEST`` names commit 0090857.
-The tile's slack equals sign-off's within 0.2 ps in every session, and so
-does the top's, but for setup in func mode at FF. There the read-back's
-worst path is the scan output ``scan_out[1]`` from
-``u_result.readout[174]`` at +298.6 ps, which sign-off reports with more
-slack than its worst, an object input at +320.7 ps. The cause was not
-traced. The flow's final reports come from the router's own timer on its
-own extraction.
+On the layouts of run ``signoff-5`` (commit c5bb379, release 1.4), written
+by ``make handoff`` in the same clean checkout beside the release runs, the
+read-back passed in all 12 sessions and ``MANIFEST`` names commit c5bb379.
+The slack of both blocks equals sign-off's within 0.5 ps in every session.
+The flow's final reports come from the router's own timer on its own
+extraction.
 
 ========= ====== ====== ===================== ===================== =====================
 Block     Mode   Corner Read-back setup, hold Sign-off setup, hold  Flow final setup, hold
                         (ps)                  (ps)                  (ps)
 ========= ====== ====== ===================== ===================== =====================
-topo_tile func   SS     +48.8, +27.7          +48.8, +27.6          +39.9, +33.8
-topo_tile func   TT     +164.7, +21.1         +164.9, +21.1
-topo_tile func   FF     +213.0, +12.9         +212.8, +12.9         +211.7, +13.1
-topo_tile shift  SS     +372.3, +27.7         +372.3, +27.6
-topo_tile shift  TT     +567.2, +21.1         +567.2, +21.1
-topo_tile shift  FF     +677.7, +12.9         +677.7, +12.9
-topo_top  func   SS     +72.2, +25.6          +72.2, +25.6          +60.3, +26.1
-topo_top  func   TT     +235.7, +14.4         +235.8, +14.4
-topo_top  func   FF     +298.6, +8.9          +320.7, +8.9          +281.3, +9.1
-topo_top  shift  SS     +243.5, +25.6         +243.5, +25.6
-topo_top  shift  TT     +477.6, +14.4         +477.6, +14.4
-topo_top  shift  FF     +604.0, +8.9          +604.0, +8.9
+topo_tile func   SS     +61.7, +29.3          +61.7, +29.3          +49.5, +30.2
+topo_tile func   TT     +173.3, +19.4         +173.3, +19.4
+topo_tile func   FF     +221.3, +11.0         +220.8, +11.0         +220.3, +11.5
+topo_tile shift  SS     +358.4, +29.3         +358.4, +29.3
+topo_tile shift  TT     +558.1, +19.4         +558.1, +19.4
+topo_tile shift  FF     +670.5, +11.0         +670.5, +11.0
+topo_top  func   SS     +76.1, +26.3          +76.1, +26.3          +66.0, +28.3
+topo_top  func   TT     +237.7, +17.0         +237.2, +17.0
+topo_top  func   FF     +296.5, +9.7          +296.6, +9.7          +271.2, +10.7
+topo_top  shift  SS     +258.8, +26.3         +258.8, +26.3
+topo_top  shift  TT     +482.1, +17.0         +482.1, +17.0
+topo_top  shift  FF     +590.3, +9.7          +590.3, +9.7
 ========= ====== ====== ===================== ===================== =====================
 
 No TNS is negative in any session. The sign-off figures are those of the
-sign-off reports of run ``signoff-4``, and the flow's are
-``BUILD/reports/final.summary.rpt``. The tables of releases 1.0 and 1.1
-are in this file's history at commits fd84308 and c65932c.
+sign-off reports of run ``signoff-5``, and the flow's are
+``BUILD/reports/final.summary.rpt``. The tables of releases 1.0, 1.1 and
+1.3 are in this file's history at commits fd84308, c65932c and 4a5f6bc.
+Release 1.3's read-back of the top's func mode at FF read 298.6 ps on a
+scan output against sign-off's 320.7 ps, and release 1.4's agrees with
+sign-off.
 
 Spare cells
 -----------

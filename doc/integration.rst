@@ -13,11 +13,12 @@ specification
 behaviour, and this guide gives what you need to place, power, clock and
 test the block.
 
-Layout figures come from ``signoff-4``, the run from a clean checkout that
-rebuilt and checked both levels for release 1.3 (``runs/signoff-4.rst``).
-Release 1.3 keeps the outlines, pins, port budgets, view names and the
-tile of release 1.2, and changes only the top's clock tree and what the
-routed repair adds behind it.
+Layout figures come from ``signoff-5``, the run from a clean checkout that
+rebuilt and checked both levels for release 1.4 (``runs/signoff-5.rst``).
+Release 1.4 keeps the outlines, pins, port budgets and view names of
+release 1.3, and adds spare cells to both levels for metal-only ECOs
+("Metal-only ECO" below), which changes the placement behind the pins, the
+clock trees and the tile's views.
 
 Outline and orientation
 -----------------------
@@ -86,7 +87,7 @@ to shorten the wires to the registers inside, so ``obj_data`` and
 LEF, and let your router or pin assignment follow it rather than a bus
 order. For example, ``clk`` is on M4 at y = 319.836 µm on the west edge,
 and ``ring_clk`` on M5 at x = 229.548 µm on the north edge. The pins of
-releases 1.2 and 1.3 are the same, and release 1.1's stood elsewhere along
+releases 1.2 to 1.4 are the same, and release 1.1's stood elsewhere along
 the same edges.
 
 The tile has its inputs, clocks, resets and scan inputs on the west edge
@@ -176,10 +177,10 @@ in the tiles, because the drops of the two levels add. The drop of the
 chip up to the bumps is outside this budget.
 
 ====== ============================== =============================== ======================
-Rail   Top (``signoff-4``, limit 2%)  Tile (``signoff-4``, limit 1%)  Sum (limit 3%)
+Rail   Top (``signoff-5``, limit 2%)  Tile (``signoff-5``, limit 1%)  Sum (limit 3%)
 ====== ============================== =============================== ======================
-VDD    0.84% (5.88 mV)                0.48% (3.33 mV)                 1.32%
-VSS    0.73% (5.08 mV)                0.31% (2.20 mV)                 1.04%
+VDD    1.01% (7.06 mV)                0.40% (2.77 mV)                 1.41%
+VSS    0.92% (6.47 mV)                0.33% (2.33 mV)                 1.25%
 ====== ============================== =============================== ======================
 
 Clocks
@@ -209,31 +210,30 @@ The clock trees of the top are built from its ``clk`` and ``ring_clk``
 pins by the tree builder, with a skew limit of 12 ps, and balanced against
 the tiles' insertion delay from their timing views. The table gives the
 insertion delay from each clock pin on the released layouts (run
-``signoff-4``, release 1.3), as ``make clock-report`` measures it on
+``signoff-5``, release 1.4), as ``make clock-report`` measures it on
 sign-off's extraction: the late arrival of the rising edge at the top's own
 registers and at the tile clock pins, without the derates. The tile pins
-add the tile's own insertion (135 to 161 ps at SS, 82 to 97 ps at FF for
+add the tile's own insertion (134 to 156 ps at SS, 81 to 95 ps at FF for
 ``clk``), so the tiles' registers arrive with the top's.
 
 ========== ======= ============= ==================== ======= =====================
 Clock      Corner  Mean (ps)     Earliest to latest   Skew    Tile pins, earliest
                                  register (ps)        (ps)    to latest (ps)
 ========== ======= ============= ==================== ======= =====================
-clk        SS      443.6         426.9 to 460.5       33.6    282.8 to 299.9
-clk        TT      332.0         318.7 to 343.7       25.0    214.6 to 226.4
-clk        FF      268.8         256.3 to 277.1       20.7    175.4 to 185.1
-ring_clk   SS      499.6         484.8 to 510.0       25.2    351.8 to 373.3
-ring_clk   TT      376.8         365.7 to 385.2       19.5    266.4 to 280.8
-ring_clk   FF      306.9         297.6 to 313.9       16.3    218.1 to 228.5
+clk        SS      483.1         455.7 to 504.2       48.6    321.6 to 348.4
+clk        TT      358.1         338.0 to 373.4       35.4    240.6 to 259.3
+clk        FF      287.5         271.4 to 299.4       28.0    193.2 to 208.6
+ring_clk   SS      457.9         436.2 to 468.5       32.3    312.6 to 336.6
+ring_clk   TT      345.5         331.4 to 354.8       23.4    239.7 to 257.1
+ring_clk   FF      281.7         271.6 to 290.7       19.1    198.5 to 211.8
 ========== ======= ============= ==================== ======= =====================
 
 Sign-off's own mean arrival, which the port budgets count from, is taken
 midway between the early and late arrivals with the derates, on the same
-layout. Inside the tile the mean arrival of ``clk`` is 162.5 ps at SS,
-119.7 ps at TT and 95.9 ps at FF, and its skew 15.5 ps at SS (release 1.2's
-tile, which release 1.3 keeps). Release 1.3's top arrives 41 ps later than
-release 1.2's at SS (402.7 ps), since its tighter skew limit balances the
-early branches to the latest (``runs/clock-1.rst``).
+layout. Inside the tile the mean arrival of ``clk`` is 160.4 ps at SS,
+118.7 ps at TT and 95.8 ps at FF, and its skew 12.0 ps at SS. Release
+1.4's top arrives 39.5 ps later than release 1.3's at SS (443.6 ps), most
+of it with the islands of spare cells (``runs/signoff-5.rst``).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -425,18 +425,17 @@ Sign-off grounds the coupling capacitance. Each release since 1.2 is also
 timed on a worst-case bound of it, with the coupling of sign-off's
 extraction times 0 on early arrivals and times 2 on late ones
 (``make crosstalk``, and the plan, "Crosstalk bound"). On the layouts of
-run ``signoff-4``:
+run ``signoff-5``:
 
 =========== ================ ================ ============================
 Level       Setup at SS      Hold, worst      Through the tile inputs
 =========== ================ ================ ============================
-tile        +3.5 ps          +7.5 ps
-top         −5.3 ps          +8.2 ps
-flat        +3.5 ps          +8.2 ps          +22.7 ps or more, hold
+tile        +5.1 ps          +10.2 ps
+top         −3.3 ps          +7.2 ps
+flat        +4.8 ps          +8.3 ps          +22.1 ps or more, hold
 =========== ================ ================ ============================
 
-The top's setup on the bound misses on three object inputs, with the
-reference register of their budget on the late copy. Every clock net of
+The top's setup on the bound misses by 3.3 ps (TNS −11.5 ps). Every clock net of
 both levels is routed with double spacing. The coupling between the top's
 wires and the tiles' own wires is not in these numbers, because each
 level's extraction sees the other as an obstruction, and neither is

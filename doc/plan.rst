@@ -508,7 +508,11 @@ cost a top rebuild and were not done for release 1.2.
 
 The top's routed repair also repairs slew and load after hold, since hold
 cells can leave a long net behind a small driver (two pins 3 ps over the
-320 ps slew limit in the first sign-off of release 1.2).
+320 ps slew limit in the first sign-off of release 1.2). A round's timer
+sees the nets that its own repair makes without wires, so the top runs
+four rounds from release 1.4: with two, a hold cell at a tile pin drove
+112 µm at 357 ps of slew, and with three, the last reroute left a broadcast
+path at −51.6 ps on the bound (``runs/signoff-5.rst``). The tile keeps two.
 
 RTL freeze
 ----------

@@ -4,7 +4,7 @@ Releases
 1.4
 ---
 
-Release 1.4 is commit RELEASE_COMMIT: the layouts of the clean-checkout run
+Release 1.4 is commit c5bb379: the layouts of the clean-checkout run
 ``signoff-5`` (``runs/signoff-5.rst``), built from the frozen RTL of commit
 d672826 by that commit's flow, and released by
 ``signoff run signoff/NAME.toml --release`` at both levels at the same

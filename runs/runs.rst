@@ -314,7 +314,7 @@ give the causes and fixes.
      - 0
      - both SIGNOFF PASS with ``[frozen]``; 0 cells added, removed, moved or resized; 4 nets rerouted at each level
    * - ``signoff-5``
-     - CLEAN_COMMIT
+     - c5bb379
      - tile, top
      - clean checkout to sign-off, crosstalk bound and own checks
      - tile +61.7, top +76.1; bound tile +5.1, top −3.3, flat +4.8
@@ -324,7 +324,7 @@ give the causes and fixes.
      - 0 (deck: 0)
      - both SIGNOFF PASS; tile 58.4% with 16.4 µm² of spares; top 36,472 cells, 4,881.0 µm²
    * - ``release-1.4``
-     - CLEAN_COMMIT
+     - c5bb379
      - tile, top
      - ``--release`` on ``signoff-5``'s layouts
      - tile +61.7, top +76.1

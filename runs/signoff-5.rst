@@ -2,16 +2,30 @@ Clean-checkout sign-off 5 (release 1.4)
 =======================================
 
 ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8 TOP_SIGNOFF_THREADS=8`` was
-run from a fresh clone at commit CLEAN_COMMIT with an empty ``build/``
+run from a fresh clone at commit c5bb379 with an empty ``build/``
 folder. It built both levels from the RTL to GDS, signed each off, ran
 flat timing across the levels, the crosstalk bound of both levels and
 flat, the scan shift and four-state reset checks on the final netlists,
 and the floorplan, slice, Vt, clock rule and spare-cell checks on the
-final layouts. CLEAN_RESULT
+final layouts. It ended with exit 0 after 44 min 22 s. Its final DEFs and
+netlists are byte for byte those of the working build whose ``--record``
+runs renewed ``runs/signoff.csv`` at the same flow, and its GDS files hold
+the same records but for the date stamps of the library and its cells.
 
 ::
 
-CLEAN_EXCERPT
+    SIGNOFF PASS topo_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS topo_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+      timing of flat: SS setup wns 49.5 tns 0.0 hold wns 28.3 tns 0.0
+      timing of flat: FF setup wns 263.7 tns 0.0 hold wns 10.7 tns 0.0
+    result: PASS, hold at least 0 on the bound everywhere    (tile, top and flat)
+    scan_shift: topo_tile PASS, 16 chains and 4374 scan flops shifted
+    scan_shift: topo_top PASS, 16 chains and 76682 scan flops shifted
+    reset_x: topo_top netlist PASS, 3 control outputs known after reset
+    check: pass, utilization 58.4% (cells, taps and macros over the core), target 58% +- 1
+    pass, 246 of 246 clock nets carry clock_double_spacing (clock_double_spacing 246)
+    pass, 802 of 802 clock nets carry clock_double_spacing (clock_double_spacing 802)
+    spares: all passed    (tile and top)
 
 Record and release runs
 -----------------------
@@ -20,7 +34,7 @@ Record and release runs
 netlists and GDS are byte for byte those of the clean run, and the trial
 configurations of ``runs/eco-1.rst`` were recorded on the same layouts.
 ``signoff run signoff/NAME.toml --release`` then ran at both levels at
-commit CLEAN_COMMIT on the clean run's layouts:
+commit c5bb379 on the clean run's layouts:
 
 ::
 
@@ -89,6 +103,7 @@ tile hold cells on scan shift        672          273
 top tile clock pins, mean at SS      289.1 ps     335.0 ps
 top registers, mean at SS            443.6 ps     483.1 ps
 top registers, skew at SS            33.6 ps      48.6 ps
+top ``ring_clk`` registers, mean SS  499.6 ps     457.9 ps
 top ``clk`` wire                     14,871 µm    17,653 µm
 top buffers and gates of ``clk``     562          550
 top clock share of the power at TT   14.7%        15.9%
@@ -123,5 +138,8 @@ Not run or not judged
 ---------------------
 
 * The hand-off (``make handoff``) is recorded in ``doc/handoff.rst``.
+* The tile's SLVT share fell from 10.5% to 5.0% (925 SLVT cells against
+  2,010) with the same synthesized netlist; which repair step took fewer
+  SLVT cells was not traced.
 * The top's other routed-round counts were compared on the bound only as
   the table above gives; the two-round layout was not timed on the bound.
