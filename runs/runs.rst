@@ -332,7 +332,7 @@ give the causes and fixes.
      - tile +11.0, top +9.7
      -
      - 0 (deck: 0)
-     - RELEASE_VERDICT
+     - both SIGNOFF PASS, release
 
 Records
 -------

@@ -38,7 +38,14 @@ commit c5bb379 on the clean run's layouts:
 
 ::
 
-RELEASE_EXCERPT
+    SIGNOFF PASS topo_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS topo_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports give the verdict PASS with ``release`` true, and the record
+check passes at both levels (the tile 20 of 20 items, the top 19 of 19).
+``make handoff`` ran in the same checkout after the tile's release run and
+beside the top's, with ``FLOW_THREADS=8``. It ran the top's views stage,
+which the sign-off does not read, and kept every other stage.
 
 Two earlier top layouts failed sign-off on the way. With the spare flops
 in the chains, ``scan_out[13]`` of the tile came straight from a result
