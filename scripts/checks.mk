@@ -132,6 +132,14 @@ final-spares-top:
 	$(SPARE_CHECK) --def $(FINAL_TOP_DEF) --netlist $(FINAL_TOP_NETLIST) --settings flow/topo_top/config.mk \
 	  --lef $(SPARE_LEFS) $(FINAL_TILE_LEF) --report $(FINAL_TOP_REPORTS)/final_spares.rpt
 
+# Reserve count of the counter clear on the top's final layout (plan, "ECO 1")
+.PHONY: eco-count
+eco-count:
+	$(PYTHON) scripts/eco_count.py --def $(FINAL_TOP_DEF) --netlist $(FINAL_TOP_NETLIST) --spef build/top/final.signoff.spef \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(SPARE_LEFS) $(FINAL_TILE_LEF) --liberty-dir $(PLATFORM_DIR)/lib/NLDM \
+	  --settings flow/topo_top/config.mk --timing-script flow/topo_top/eco_count.tcl --tile-lib build/tile/topo_tile_ss.lib \
+	  --sdc constraints/topo_top_func.sdc --report build/eco_count/top.rpt
+
 # Clock tree, clock power and hold cells of each level's final layout, on sign-off's extraction
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --jobs 3
 

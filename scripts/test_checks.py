@@ -9,6 +9,10 @@ import sys
 ROUTER = shlex.split(os.environ.get("PNR_COMMAND", "")) + ["flow/common/check_case.tcl"]
 TECH_LEF = os.path.join(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"), "lef", "asap7_tech_1x_201209.lef")
 CELL_LEFS = [os.path.join(os.path.dirname(TECH_LEF), f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
+ECO_COUNT = ["scripts/eco_count.py", "--settings", "tests/cases/flow_spares_settings.mk", "--lef", TECH_LEF, *CELL_LEFS,
+             "tests/cases/flow_final_block.lef", "--liberty-dir", os.path.join(os.path.dirname(os.path.dirname(TECH_LEF)), "lib", "NLDM"),
+             "--spef", "tests/cases/flow_spef_good.spef", "--timing-script", "flow/topo_top/eco_count.tcl",
+             "--tile-lib", "tests/cases/missing.lib", "--sdc", "constraints/topo_top_func.sdc"]
 SPARE_CHECK = ["scripts/check_spares.py", "--settings", "tests/cases/flow_spares_settings.mk",
                "--lef", *CELL_LEFS, "tests/cases/flow_final_block.lef"]
 
@@ -130,6 +134,14 @@ CASES = [
                                           "unparsed SPARE_GATES"],
      ["scripts/check_spares.py", "--settings", "tests/cases/flow_spares_unparsed_settings.mk", "--lef", *CELL_LEFS,
       "tests/cases/flow_final_block.lef", "--def", "tests/cases/flow_spares_good.def", "--netlist", "tests/cases/flow_spares_good.v"]),
+    ("eco count without counters case", 1, ["eco count: FAIL, could not run: Unparsed: no rate counter or snapshot "
+                                            "registers (u_counters.*) in tests/cases/flow_spares_good.def"],
+     ECO_COUNT + ["--def", "tests/cases/flow_spares_good.def", "--netlist", "tests/cases/flow_spares_good.v",
+                  "--report", "build/check_cases/eco_count_none.rpt"]),
+    ("eco count missing layout case", 1, ["eco count: FAIL, could not run: FileNotFoundError: missing layout "
+                                          "tests/cases/flow_spares_missing.def"],
+     ECO_COUNT + ["--def", "tests/cases/flow_spares_missing.def", "--netlist", "tests/cases/flow_spares_good.v",
+                  "--report", "build/check_cases/eco_count_missing.rpt"]),
     ("spare list good case", 0, ["spare list: 11 spares in 2 islands (4 gates, 4 tie cells, 3 flops: 2 on clk, 1 on ring_clk)"],
      ["scripts/spare_list.py", "--def", "tests/cases/flow_spares_good.def", "--out", "build/check_cases/flow_spares.csv"]),
     ("spare list missing layout case", 1, ["spare list: FAIL, missing layout tests/cases/flow_spares_missing.def"],
