@@ -316,3 +316,64 @@ repair cells, own checks and timing against the requirements.
        the top did. Its hold cells fell from 784 to 463 (scan shift from 672
        to 273), and it routes at 58.4% with 16.4 µm² of spares.
      - ``runs/signoff-5.rst``; ``make clock-report``
+
+ECO 1 review
+------------
+
+The change of ECO 1 (the plan, "ECO 1") was reviewed by reading before any
+work on it, and its count was made before any patch. The count stopped the
+ECO, so the cases that concern the patch, its sign-off configuration and
+its routing were not reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R10
+     - The top's configuration sets ``design`` and ``files.synth``, and
+       included files cannot override one another, so an ECO configuration
+       that included it would compare the ECO netlist with release 1.4's
+       synthesis and RTL.
+     - high
+     - None made: no ECO configuration was written, since the count stopped
+       the ECO.
+     - not reached
+   * - R11
+     - The counters' reset term lies in the data cone of each of 1,056
+       counters, on a reset copy shared with the snapshot registers, the
+       handshake and the apply unit, so a pulse on that copy at the copy
+       cycle clears the snapshot registers too. The clear needs a net of its
+       own and drive for about 700 to 800 fF.
+     - high
+     - The count was made first. It found the reset shared more deeply than
+       expected: 901 of the copy's leaf pins mask a counter bit that feeds
+       the snapshot register as well, and 478 counters see the reset only
+       through them. Each would need a new gate, against 110 spare gates in
+       reach and 418 in the whole top, so the ECO stopped before routing.
+     - ``runs/eco-2.rst``; ``make eco-count``
+   * - R12
+     - With clearing, a ring reset after the copy and before the done
+       response, or a copy just after the 512-cycle time-out, loses an
+       interval when the host retries.
+     - high
+     - None made: the sequence bit and the host's recovery belong to the
+       change, which was not made. Without clearing a retry loses nothing,
+       as in release 1.4.
+     - not reached
+   * - R13
+     - The metal-only ECO stage routes up to M7 and the router moves
+       neighbouring nets and clock trunks, so a ``[frozen]`` check of M5 to
+       M7 would fail for a patch of about 1,100 pins.
+     - medium
+     - None made: no patch was routed.
+     - not reached
+   * - R14
+     - The reference model was both frozen and to be changed.
+     - low
+     - None needed: the model is unchanged.
+     - not reached

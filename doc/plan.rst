@@ -353,6 +353,133 @@ has 463 hold cells, 273 of them on scan shift (784 and 672 in release
 1.3), and routes at 58.4% with the spares counted
 (58.8% in release 1.3).
 
+ECO 1
+-----
+
+Release 1.5 was to add three changes to the top for the host software, as
+a metal-only ECO on release 1.4's base layers:
+
+* a snapshot also clears the counters that it copies, in the copy cycle, so
+  that each snapshot gives the counts since the one before;
+* ``TILE_COUNT`` gives a revision in bits [15:8], 1 from the change on;
+* a sequence bit toggles at every copy, so that the host can tell whether a
+  snapshot that ended without a done response made its copy.
+
+Before any routing the change was counted on release 1.4's final top
+netlist and layout with ``make eco-count`` (``scripts/eco_count.py`` and
+``flow/topo_top/eco_count.tcl``, run ``eco-2``, ``runs/eco-2.rst``). The
+count shows that the reserve cannot carry the clear, so the change was not
+made. The count finds the units by the register and clock gate names that
+synthesis keeps (``u_counters.rate_before[N]``, ``u_counters.dropped[N]``,
+``u_main_reset.copy_rst_n[N]``, ``u_counters.u_rate_gate.u_icg``,
+``u_ring_master.response_data[N]`` and the like), and the rest by tracing
+the netlist from them.
+
+Where the counters' reset sits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The counters, the snapshot registers, the handshake (``snapshot_done``,
+``cancelled``) and the apply unit share one reset copy,
+``u_main_reset.copy_rst_n[5]`` (``main_unit_rst_n[UNIT_CONTROL]``). Its
+tree has 81 buffers and inverters, 82 nets and 1,585 leaf pins. Synthesis
+folded the reset into the counters' adders, and most of the reset gates
+mask a counter bit that feeds both its own increment and the snapshot
+register's data input:
+
+=========================================== =====
+Leaf pins of the reset copy, reaching       Pins
+=========================================== =====
+counters only                               511
+counters and snapshot registers             901
+snapshot registers only                     155
+apply unit                                  11
+handshake                                   3
+enables of the rate, dropped and snapshot   1 each
+clock gates
+a register of the result unit               1
+=========================================== =====
+
+The 901 shared pins sit on NOR2 (413), AND2 (397) and OR2 (91) gates. A
+pulse on the reset copy, or on any of these pins, in the copy cycle would
+clear the snapshot registers together with the counters.
+
+How the clear would reach the counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Without touching the snapshot registers, the handshake or the apply unit,
+the clear must come from a new net, the reset or the copy condition. The
+copy condition is not a net of its own in the netlist. It is formed in the
+cone of ``snapshot_done``'s input and of the snapshot clock gate's enable,
+and a joining gate would give the new net from it and the reset copy. The
+new net would take over the 511 counters-only pins, which reach 578 of the
+1,056 counters. The other 478 counters see the reset only through the shared
+gates, so each would need a new gate at its data input (an ``AO22x1`` used
+as an AND, or a ``NAND2x1`` with an inverter).
+The counters' scan multiplexers cannot give the zero instead, because each
+scan input comes from the previous register of its chain.
+
+Both clock gates of the counters are closed in the copy cycle, because a
+copy is made only when no counter changes. Their enables each take one
+reset pin (``_22558_/A`` of the rate gate's ``NAND2x1``, ``_22557_/B`` of
+the dropped gate's ``NAND2x2``). Moved to the new net, they would open both
+gates in the copy cycle.
+
+The count at SS, with the pins' capacitance from the library and 0.24 fF
+of wire for each load, as the base's reset tree has:
+
+================================================== =====================================
+Item                                               Count
+================================================== =====================================
+pins that move                                     511 reset pins and 2 enable pins
+new gates at the counters' data inputs             478
+load of the new net                                650 fF
+leaf drivers within 75 ps a stage                  29 ``INVx2`` or 35 ``BUFx2``
+islands within 35 µm of a counter                  10 of 38 (00, 02, 03, 05, 06, 15, 25,
+                                                   29, 33, 34)
+spares in those islands                            10 ``BUFx2``, 20 ``INVx2``, 110 logic
+                                                   gates (10 of them ``AO22x1``)
+spare logic gates in the whole top                 418
+================================================== =====================================
+
+The clear needs 478 new gates where 110 stand within reach of the counters
+and 418 in the whole top, so the reserve cannot carry it. The drivers would
+fit: every driver in reach together gives 1,076 fF within a stage.
+
+Timing would allow it. The copy condition reaches ``snapshot_done``'s input
+at 943.5 ps, 419.1 ps after its launch at 524.4 ps, and the counters'
+latest data are required at 1,367.3 ps. A joining gate, two tree stages at
+75 ps and the ``AO22x1`` at each input (40.5 ps) give an estimated 1,209.0
+ps, 684.6 ps after the launch against the period of 941 ps.
+
+The revision field and the sequence bit alone would fit. The sequence bit
+would take ``spare_i06_ff_clk_0``, 9.6 µm from ``snapshot_done``, which
+sits on the ungated ``clk`` tree and in a scan chain, with an ``XOR2x1``
+of its island to toggle it at the copy. Bit 8 of the revision and the
+sequence bit would each join the read data in front of
+``u_ring_master.response_data`` by an address term and an OR term, about
+eight to ten gates from islands 00, 05, 15, 29 and 33, which hold 55 spare
+logic gates within reach of those registers.
+
+Such a patch would be routed on M1 to M4 and the vias between them (V1 to
+V3). The count stopped the change before any routing, so no mask was
+changed.
+
+What would carry the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A base-layer release: the change in the RTL, through the whole flow. Every
+  mask changes.
+* A clear in the cycle after the copy, with the copy made only when the
+  next cycle holds no count. The snapshot registers are not clocked then,
+  so the shared pins could move as well and no gate is needed at the
+  counters. It would move 1,412 pins with a load of 1,193 fF, more than the
+  1,076 fF that every driver in reach gives within a stage, before the
+  stage above and the gates of the next-cycle condition. This is a
+  different function, and would need a review of its own.
+* In a later base, a reset copy of the counters' own. Synthesis could then
+  not share the reset gates with the snapshot registers, and a clear would
+  be a gate in front of that copy's tree.
+
 Power
 -----
 

@@ -333,6 +333,16 @@ give the causes and fixes.
      -
      - 0 (deck: 0)
      - both SIGNOFF PASS, release
+   * - ``eco-2``
+     - 72490fa
+     - top
+     - count of ECO 1 on release 1.4's final layout, before any patch
+     -
+     -
+     -
+     -
+     -
+     - does not fit: 478 new gates needed, 110 spare gates in reach; ECO stopped
 
 Records
 -------
@@ -368,3 +378,5 @@ Records
 * ``runs/signoff-5.rst``: the clean-checkout sign-off of release 1.4, the
   top's routed rounds, the clock and hold cells against release 1.3, and
   the release runs.
+* ``runs/eco-2.rst``: the count of ECO 1 (counters cleared by the
+  snapshot) on release 1.4's top, which stopped it before any patch.
