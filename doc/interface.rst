@@ -337,7 +337,83 @@ For each accepted event and each tile slot *k* below ``NUM_TILES``:
 A snapshot copies the 32 rate counters and the dropped-event counter into
 snapshot registers, which the host reads. The copy is made in the first
 ``clk`` cycle after the request arrives in which no counter changes, so it
-completes whether or not events arrive.
+completes whether or not events arrive. That cycle is the copy cycle.
+
+From release 1.5 (revision 1 in ``TILE_COUNT``), the snapshot also clears
+the 33 counters that it copies, in the copy cycle, and toggles the snapshot
+sequence bit, ``TILE_COUNT[16]``. The snapshot registers then hold the
+counts since the copy before, or since the main reset if there was none,
+and no count is lost or counted twice between two copies. Up to release
+1.4 (revision 0) the counters run free and a snapshot only copies them;
+there is no sequence bit, and ``TILE_COUNT[16]`` reads as zero.
+
+Snapshots of revision 1
+-----------------------
+
+These cases give revision 1's snapshot at its limits. The copy cycle is the
+cycle in which the copy condition holds (the request has arrived in
+``clk``, it was not pending across a main reset, it has not yet been
+copied, and no counter changes). At the edge that ends it, the snapshot
+registers load the counters, every counter loads zero and the sequence bit
+toggles.
+
+* An event counted in the cycle after the copy cycle adds one to the
+  cleared counter, so it is in the next snapshot and not in this one. No
+  counter changes in the copy cycle itself, so no count falls between the
+  two intervals.
+* Two snapshots in a row: the second copies the counts since the first
+  copy, zero for every counter if no event came between, and toggles the
+  sequence bit back.
+* A ring reset withdraws a pending snapshot and ends the command without a
+  response. If the withdrawal reaches ``clk`` before the copy cycle, nothing
+  is copied or cleared and the sequence bit keeps its value. If the copy was
+  made first, the counters were copied and cleared and the sequence bit
+  toggled, and the snapshot registers hold the interval until the next copy
+  or main reset. A copy can come at most three ``clk`` cycles after the
+  master drops the request, and the host's first command after a ring reset
+  starts at least four ``ring_clk`` cycles later.
+* A snapshot times out (error and time-out after 512 ``ring_clk`` cycles)
+  only through a main reset while ``clk`` runs. A dropped event changes a
+  counter in the cycle after its ``obj_valid`` and an accepted event's
+  trigger 63 cycles after it, and accepted events are at least 24 cycles
+  apart, so no input allowed here makes the counters change in more than 48
+  cycles in a row. A copy cycle comes within 49 cycles of the request's
+  arrival in ``clk``, far inside the time-out. A main reset
+  before the copy cycle marks the pending request as cancelled, so no copy
+  is made for it: nothing is cleared beyond what the reset clears, and the
+  master times out. A main reset after the copy cycle clears the counters,
+  the snapshot registers, the sequence bit and the done level; if the done
+  level had not yet crossed to ``ring_clk``, the master times out. After
+  a time-out's withdrawal no copy can be made, since the request falls
+  and the master answers only once the done level is clear and four more
+  ``ring_clk`` cycles have passed.
+* A main reset that reaches the counters in the copy cycle wins: every
+  counter, snapshot register and the sequence bit are zero after it, and the
+  snapshot times out. If the copy cycle is the cycle before, the copy is
+  made and then cleared by the reset, and the snapshot ends with done or
+  with a time-out, depending on whether the done level crossed before the
+  reset cleared it. After a main reset, the snapshot registers and the
+  sequence bit are zero until the next copy.
+* The sequence bit is zero after a main reset and keeps its value over a
+  ring reset. A host must not count its toggles across a main reset, since
+  the reset can set it back to zero after an odd number of copies.
+* Recovery: the host reads ``TILE_COUNT`` before it sends a snapshot. When
+  the snapshot ends without a done response (a ring reset, or an error and
+  time-out), the host reads ``TILE_COUNT`` again. If the sequence bit
+  differs from the first read, a copy was made: the host reads the snapshot
+  registers and does not send the snapshot again. If it is the same, no copy
+  was made, and the host sends the snapshot again. With a main reset in
+  between, the two reads may differ with no copy made, or agree after a
+  copy; in both cases the counts that the reset cleared are lost and no
+  count is read twice, since the reset also clears the snapshot registers.
+  Over the recovery, no count is lost or counted twice beyond what a main
+  reset itself clears.
+* A counter that wraps between two copies gives its count modulo
+  2\ :sup:`32`. Dropped events come at most 23 in every 24 cycles, so the
+  dropped-event counter cannot wrap in less than 2\ :sup:`32` × 24 / 23
+  cycles, 4.22 s at 1.0625 GHz, and a rate counter, at most one count in 24
+  cycles, in 97.0 s. The host must take a snapshot at least once every 4.2
+  s for every count to be exact.
 
 Top registers
 -------------
@@ -355,12 +431,19 @@ Address  Name              Kind  Fields
 0x20+k   RATE_BEFORE_k     ro    snapshot of bit k's count before the prescaler
 0x30+k   RATE_AFTER_k      ro    snapshot of bit k's count after the prescaler
 0x40     DROPPED_EVENTS    ro    snapshot of the dropped-event counter, 32 bits
-0x41     TILE_COUNT        ro    ``NUM_TILES``
+0x41     TILE_COUNT        ro    [7:0] ``NUM_TILES``, [15:8] revision, [16] snapshot
+                                 sequence bit
 ======== ================= ===== ========================================================
+
+The revision in ``TILE_COUNT[15:8]`` is 0 up to release 1.4 and 1 from
+release 1.5. From revision 1 the snapshot registers hold the counts since
+the copy before, and ``TILE_COUNT[16]`` is the snapshot sequence bit, which
+toggles at every copy; up to revision 0 they hold the free-running counts,
+and bit 16 is zero.
 
 A main reset sets the active configuration to A = collection 0, B =
 collection 1, every mask and every prescale factor to zero, and the
-snapshot registers to zero. A write to a read-only or unknown address is
+snapshot registers and the snapshot sequence bit to zero. A write to a read-only or unknown address is
 refused with the error status.
 
 Host commands
@@ -447,7 +530,10 @@ effect, and the host must commit again.
 
 A snapshot (op 0x05) works the same way with its own request and
 acknowledge: the master answers done once the snapshot has been taken, or
-error and time-out after 512 ``ring_clk`` cycles.
+error and time-out after 512 ``ring_clk`` cycles. From release 1.5 a
+snapshot also clears the counters and toggles the sequence bit, and the
+cases of "Snapshots of revision 1" give the host's recovery from a snapshot
+that ends without a done response.
 
 Resets
 ------
@@ -460,7 +546,9 @@ tile ``rst_n``        topo_tile   every ``clk`` register: events in        2 ``c
 tile ``ring_rst_n``   topo_tile   the ring node's byte count and output    2 ``ring_clk``
                                                                            cycles
 top ``rst_n``         topo_top    every ``clk`` register of the top and    2 ``clk`` cycles
-                                  the tiles, through the reset tree
+                                  the tiles, through the reset tree; the
+                                  counters, snapshot registers and
+                                  sequence bit to zero
 top ``ring_rst_n``    topo_top    the master and every ring node, through  2 ``ring_clk``
                                   the reset tree                           cycles
 ===================== =========== ======================================== ================
@@ -494,7 +582,8 @@ A main reset alone:
   ``decision_valid`` stays low until the first event accepted after the
   reset completes its 64 cycles;
 * clears the active configurations of the top and of every tile, the
-  prescaler counts and the rate counters;
+  prescaler counts, the rate and dropped-event counters, the snapshot
+  registers and the snapshot sequence bit;
 * cancels a pending apply request and flushes a tagged event. A commit in
   progress then ends with error and time-out. A snapshot in progress does
   the same unless its copy was already made.
@@ -510,7 +599,9 @@ A ring reset alone:
   the reset cannot change a shadow before that. An event already tagged
   completes its copies, in the tiles and in the top, since no shadow is
   reset. No applied flag is reported for it;
-* withdraws a pending snapshot request;
+* withdraws a pending snapshot request. From release 1.5 a copy made before
+  the withdrawal reaches ``clk`` has cleared the counters and toggled the
+  sequence bit, which the ring reset leaves as they are;
 * leaves events, decisions and active configurations unchanged.
 
 Requests that meet
@@ -529,4 +620,15 @@ a main reset during a commit                    the commit ends with error and t
 a ring reset during a commit                    no response; a tagged event completes its copies
 a snapshot while events arrive                  the counters are copied in a cycle between their updates
 a snapshot while events have stopped            the counters are copied at once
+a snapshot (from release 1.5)                   the counters are copied and cleared in the copy cycle,
+                                                and the sequence bit toggles
+an event counted in the cycle after the copy    counted from zero, in the next snapshot
+two snapshots in a row                          the second gives the counts since the first copy
+a ring reset before the copy                    no response; nothing copied or cleared, the sequence bit
+                                                unchanged
+a ring reset after the copy                     no response; the copy made, the counters cleared, the
+                                                sequence bit toggled
+a main reset before or in the copy cycle        no copy; the snapshot ends with error and time-out
+a main reset after the copy                     counters, snapshot registers and sequence bit zero; done
+                                                or error and time-out
 =============================================== ===========================================================

@@ -36,6 +36,14 @@ WINDOWS = 8
 TILE_LATENCY = 56
 TOP_LATENCY = 64
 EVENT_SPACING = 24
+
+# Revision of the top's function: 1 from release 1.5, in which a snapshot clears the counters it copies
+REVISION = 1
+
+# Counter changes: a dropped event in the cycle after its obj_valid, an accepted event's trigger 63 cycles after it
+DROP_COUNT_DELAY = 1
+RATE_COUNT_DELAY = TOP_LATENCY - 1
+CLK_HZ = 1.0625e9
 MAX_TILES = 16
 
 # Window sources
@@ -453,10 +461,12 @@ class TopModel:
     Shadows are plain dicts that the caller fills as its commands execute:
     tile_shadows[k] is {address: value} of tile k, top_shadow that of the
     top. Events are offered by clk cycle; apply_pending says whether a
-    commit request has reached clk by then."""
+    commit request has reached clk by then. Revision 0 is the function up
+    to release 1.4, in which a snapshot only copies the counters."""
 
-    def __init__(self, num_tiles=16):
+    def __init__(self, num_tiles=16, revision=REVISION):
         self.num_tiles = num_tiles
+        self.revision = revision
         self.tile_shadows = [dict() for _ in range(num_tiles)]
         self.top_shadow = {}
         self.reset()
@@ -473,6 +483,7 @@ class TopModel:
         self.snapshot_before = [0] * MAX_TILES
         self.snapshot_after = [0] * MAX_TILES
         self.snapshot_dropped = 0
+        self.sequence = 0
 
     def accepts(self, cycle):
         return self.last_accepted is None or cycle - self.last_accepted >= EVENT_SPACING
@@ -505,10 +516,23 @@ class TopModel:
                 "readout": readout_record(results, self.num_tiles)}
 
     def snapshot(self):
-        """Copy the rate and dropped-event counters into the snapshot registers."""
+        """Copy the rate and dropped-event counters into the snapshot registers, and
+        from revision 1 clear them and toggle the sequence bit, all in the copy cycle."""
         self.snapshot_before = list(self.rate_before)
         self.snapshot_after = list(self.rate_after)
         self.snapshot_dropped = self.dropped
+        if self.revision >= 1:
+            self.rate_before = [0] * MAX_TILES
+            self.rate_after = [0] * MAX_TILES
+            self.dropped = 0
+            self.sequence ^= 1
+
+    def count(self, before=None, after=None, dropped=0):
+        """Add counts without an event, as a cycle-level caller does: lists of 0/1 per slot."""
+        for k in range(MAX_TILES):
+            self.rate_before[k] = (self.rate_before[k] + (before[k] if before else 0)) & 0xFFFFFFFF
+            self.rate_after[k] = (self.rate_after[k] + (after[k] if after else 0)) & 0xFFFFFFFF
+        self.dropped = (self.dropped + dropped) & 0xFFFFFFFF
 
     def read_register(self, address):
         """Value of a top register as a host read returns it, or None when refused."""
@@ -525,8 +549,85 @@ class TopModel:
         if address == ADDR_DROPPED_EVENTS:
             return self.snapshot_dropped
         if address == ADDR_TILE_COUNT:
-            return self.num_tiles
+            if self.revision == 0:
+                return self.num_tiles
+            return self.num_tiles | (self.revision << 8) | (self.sequence << 16)
         return None
+
+
+def copy_cycle(request_cycle, change_cycles):
+    """First cycle from the request's arrival in clk in which no counter changes."""
+    cycle = request_cycle
+    while cycle in change_cycles:
+        cycle += 1
+    return cycle
+
+
+def change_cycles(offers):
+    """Cycles in which a counter changes for events offered in the given cycles, as
+    (cycle, triggered) pairs, with the acceptance rule of the top."""
+    changes = set()
+    last = None
+    for cycle, triggered in sorted(offers):
+        if last is None or cycle - last >= EVENT_SPACING:
+            last = cycle
+            if triggered:
+                changes.add(cycle + RATE_COUNT_DELAY)
+        else:
+            changes.add(cycle + DROP_COUNT_DELAY)
+    return changes
+
+
+def longest_change_run():
+    """Longest run of consecutive cycles in which a counter changes, over every input
+    that the specification allows, by a search of the acceptance and count state.
+    Returns None when some input holds the counters changing for ever."""
+    start = (EVENT_SPACING, False, ())
+    edges = {}
+    pending = [start]
+    while pending:
+        state = pending.pop()
+        if state in edges:
+            continue
+        since, dropped_before, ages = state
+        moves = []
+        for valid in (0, 1):
+            accepted = valid and since >= EVENT_SPACING
+            for triggered in ((0, 1) if accepted else (0,)):
+                aged = tuple(age + 1 for age in ages)
+                changed = dropped_before or RATE_COUNT_DELAY in aged
+                aged = tuple(age for age in aged if age < RATE_COUNT_DELAY)
+                if triggered:
+                    aged = tuple(sorted(aged + (0,)))
+                successor = (1 if accepted else min(since + 1, EVENT_SPACING), bool(valid and not accepted), aged)
+                moves.append((changed, successor))
+                pending.append(successor)
+        edges[state] = moves
+
+    longest = {}
+    visiting = set()
+
+    def run(state):
+        if state in longest:
+            return longest[state]
+        if state in visiting:
+            raise OverflowError
+        visiting.add(state)
+        best = max([1 + run(successor) for changed, successor in edges[state] if changed], default=0)
+        visiting.discard(state)
+        longest[state] = best
+        return best
+
+    try:
+        return max(run(state) for state in edges)
+    except OverflowError:
+        return None
+
+
+def host_recovery(before, after):
+    """What the host does after a snapshot that ended without done, from the sequence
+    bit read in TILE_COUNT before the snapshot and after it: read or snapshot again."""
+    return "read" if (before >> 16) & 1 != (after >> 16) & 1 else "again"
 
 
 # Self-test
@@ -584,8 +685,105 @@ def self_test():
     prescaler = Prescaler()
     check("prescale 3", [prescaler.step(1, 3) for _ in range(7)], [1, 0, 0, 1, 0, 0, 1])
 
+    snapshot_self_test(check)
+
     print(f"model: self-test {'passed' if failures == 0 else f'FAILED ({failures})'}")
     return failures == 0
+
+
+def snapshot_self_test(check):
+    top = TopModel()
+    ones = [1] * MAX_TILES
+
+    # Revision field and the sequence bit after a main reset
+    check("TILE_COUNT after a main reset", hex(top.read_register(ADDR_TILE_COUNT)), hex(0x0110))
+    check("revision 0 reads NUM_TILES only", TopModel(revision=0).read_register(ADDR_TILE_COUNT), 16)
+
+    # Copy and clear in the copy cycle
+    top.count(ones, ones, 3)
+    top.snapshot()
+    check("snapshot copies", (top.read_register(ADDR_RATE_BEFORE + 5), top.read_register(ADDR_DROPPED_EVENTS)), (1, 3))
+    check("snapshot clears", (top.rate_before[5], top.rate_after[5], top.dropped), (0, 0, 0))
+    check("sequence bit toggles", top.read_register(ADDR_TILE_COUNT) >> 16, 1)
+    free = TopModel(revision=0)
+    free.count(ones, ones, 3)
+    free.snapshot()
+    check("revision 0 copies without a clear", (free.snapshot_dropped, free.dropped, free.sequence), (3, 3, 0))
+
+    # Two snapshots in a row
+    top.snapshot()
+    check("second snapshot in a row reads zero", (top.snapshot_before, top.snapshot_dropped), ([0] * MAX_TILES, 0))
+    check("second snapshot toggles back", top.read_register(ADDR_TILE_COUNT) >> 16, 0)
+
+    # A counter that changes in the cycle after the copy
+    offers = [(0, True), (10, False), (100, True)]
+    changes = change_cycles(offers)
+    copy = copy_cycle(RATE_COUNT_DELAY, changes)
+    check("copy cycle between counts", copy, RATE_COUNT_DELAY + 1)
+    later = [(copy - RATE_COUNT_DELAY + 1, True)]
+    check("count in the cycle after the copy", sorted(change_cycles(later)), [copy + 1])
+    top = TopModel()
+    top.count(ones, ones)
+    top.snapshot()
+    top.count(ones, ones)
+    check("it falls in the next interval", (top.snapshot_before[0], top.rate_before[0]), (1, 1))
+
+    # Time-out only through a main reset: a copy cycle comes within 49 cycles
+    run = longest_change_run()
+    check("longest run of changing cycles", run, 48)
+    handshake_clk_cycles = int(512 * 10.0 / 0.941)
+    check("copy well inside the time-out", run is not None and run + 1 < handshake_clk_cycles, True)
+
+    # Ring reset before the copy: nothing copied, cleared or toggled
+    top = TopModel()
+    top.count(ones, ones, 2)
+    before = top.read_register(ADDR_TILE_COUNT)
+    check("ring reset before the copy", (host_recovery(before, top.read_register(ADDR_TILE_COUNT)), top.dropped), ("again", 2))
+
+    # Ring reset after the copy: copy made, bit toggled, interval kept
+    top.snapshot()
+    check("ring reset after the copy", (host_recovery(before, top.read_register(ADDR_TILE_COUNT)), top.snapshot_dropped), ("read", 2))
+
+    # Main reset in or after the copy cycle
+    top.count(ones, ones, 1)
+    top.reset()
+    check("main reset clears counters, snapshot and sequence bit",
+          (top.dropped, top.snapshot_dropped, top.read_register(ADDR_TILE_COUNT) >> 16), (0, 0, 0))
+
+    # Host recovery over random runs: no count lost or read twice beyond a main reset
+    random = __import__("random").Random(7)
+    for trial in range(200):
+        top = TopModel()
+        total = read = cleared = 0
+        for step in range(40):
+            added = random.randint(0, 3)
+            top.count(dropped=added)
+            total += added
+            before = top.read_register(ADDR_TILE_COUNT)
+            ending = random.choice(["done", "ring before", "ring after", "main in or before", "main after"])
+            if ending in ("done", "ring after", "main after"):
+                top.snapshot()
+            if ending.startswith("main"):
+                cleared += top.dropped + (top.snapshot_dropped if ending == "main after" else 0)
+                top.reset()
+            if ending == "done" or host_recovery(before, top.read_register(ADDR_TILE_COUNT)) == "read":
+                read += top.read_register(ADDR_DROPPED_EVENTS)
+        top.snapshot()
+        read += top.read_register(ADDR_DROPPED_EVENTS)
+        if read + cleared != total:
+            break
+    check("recovery keeps every count but a main reset's", (trial, read + cleared), (199, total))
+
+    # Wrap between two copies, and the longest interval between snapshots
+    top = TopModel()
+    top.dropped = 0xFFFFFFFE
+    top.count(dropped=7)
+    top.snapshot()
+    check("wrap between copies reads modulo 2^32", top.snapshot_dropped, 5)
+    dropped_seconds = (1 << 32) * EVENT_SPACING / (EVENT_SPACING - 1) / CLK_HZ
+    rate_seconds = (1 << 32) * EVENT_SPACING / CLK_HZ
+    check("dropped-event counter wraps after", round(dropped_seconds, 2), 4.22)
+    check("rate counter wraps after", round(rate_seconds, 1), 97.0)
 
 
 if __name__ == "__main__":

@@ -26,6 +26,7 @@ module topo_ring_master
   input  logic [MAX_SLOTS-1:0][31:0] rate_before_snapshot,
   input  logic [MAX_SLOTS-1:0][31:0] rate_after_snapshot,
   input  logic [31:0] dropped_snapshot,
+  input  logic snapshot_sequence,
   output logic [3:0] select_shadow,
   output logic [MAX_SLOTS-1:0][7:0] mask_shadow,
   output logic [MAX_SLOTS-1:0][PRESCALE_BITS-1:0] prescale_shadow
@@ -230,6 +231,7 @@ module topo_ring_master
     .rate_before_snapshot(rate_before_snapshot),
     .rate_after_snapshot(rate_after_snapshot),
     .dropped_snapshot(dropped_snapshot),
+    .snapshot_sequence(snapshot_sequence),
     .select_shadow(select_shadow),
     .mask_shadow(mask_shadow),
     .prescale_shadow(prescale_shadow)

@@ -18,12 +18,16 @@ module topo_ring_master_registers
   input  logic [MAX_SLOTS-1:0][31:0] rate_before_snapshot,
   input  logic [MAX_SLOTS-1:0][31:0] rate_after_snapshot,
   input  logic [31:0] dropped_snapshot,
+  input  logic snapshot_sequence,
   output logic [3:0] select_shadow,
   output logic [MAX_SLOTS-1:0][7:0] mask_shadow,
   output logic [MAX_SLOTS-1:0][PRESCALE_BITS-1:0] prescale_shadow
 );
 
   localparam int MASK_REGISTERS = MAX_SLOTS / 4;
+
+  // Revision of the top's function in TILE_COUNT[15:8]: 1 from release 1.5, in which a snapshot clears the counters
+  localparam logic [7:0] REVISION = 8'd1;
 
   // Decode the address
   logic is_select;
@@ -126,7 +130,7 @@ module topo_ring_master_registers
       read_data = dropped_snapshot;
     end
     if (is_tile_count) begin
-      read_data = 32'(NUM_TILES);
+      read_data = {15'd0, snapshot_sequence, REVISION, 8'(NUM_TILES)};
     end
   end
 

@@ -72,6 +72,7 @@ module topo_top
   logic [MAX_SLOTS-1:0][31:0] rate_before_snapshot;
   logic [MAX_SLOTS-1:0][31:0] rate_after_snapshot;
   logic [31:0] dropped_snapshot;
+  logic snapshot_sequence;
   logic apply_request;
   logic apply_held;
   logic apply_done;
@@ -211,7 +212,8 @@ module topo_top
     .snapshot_done(snapshot_done),
     .rate_before_snapshot(rate_before_snapshot),
     .rate_after_snapshot(rate_after_snapshot),
-    .dropped_snapshot(dropped_snapshot)
+    .dropped_snapshot(dropped_snapshot),
+    .snapshot_sequence(snapshot_sequence)
   );
 
   // Serve the host
@@ -237,6 +239,7 @@ module topo_top
     .rate_before_snapshot(rate_before_snapshot),
     .rate_after_snapshot(rate_after_snapshot),
     .dropped_snapshot(dropped_snapshot),
+    .snapshot_sequence(snapshot_sequence),
     .select_shadow(select_shadow),
     .mask_shadow(mask_shadow),
     .prescale_shadow(prescale_shadow)

@@ -1,4 +1,4 @@
-// Rate counters and snapshot
+// Rate counters and snapshot: a snapshot copies the counters and clears them in the same cycle
 
 module topo_top_counters
   import topo_pkg::*;
@@ -18,10 +18,14 @@ module topo_top_counters
   output logic snapshot_done,
   output logic [MAX_SLOTS-1:0][31:0] rate_before_snapshot,
   output logic [MAX_SLOTS-1:0][31:0] rate_after_snapshot,
-  output logic [31:0] dropped_snapshot
+  output logic [31:0] dropped_snapshot,
+  output logic snapshot_sequence
 );
 
-  // Count triggers and decisions
+  // The copy cycle of a snapshot, in which no counter changes
+  logic take;
+
+  // Count triggers and decisions, and clear the counts in the copy cycle
   logic [NUM_TILES-1:0][31:0] rate_before;
   logic [NUM_TILES-1:0][31:0] rate_after;
   logic rate_clk;
@@ -31,13 +35,13 @@ module topo_top_counters
 
   topo_clock_gate u_rate_gate (
     .clk(clk),
-    .enable(rate_change || !rst_n),
+    .enable(rate_change || take || !rst_n),
     .test_enable(scan_en),
     .gated_clk(rate_clk)
   );
 
   always_ff @(posedge rate_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || take) begin
       rate_before <= '0;
       rate_after <= '0;
     end else begin
@@ -48,19 +52,19 @@ module topo_top_counters
     end
   end
 
-  // Count dropped events
+  // Count dropped events, and clear the count in the copy cycle
   logic [31:0] dropped;
   logic dropped_clk;
 
   topo_clock_gate u_dropped_gate (
     .clk(clk),
-    .enable(event_dropped || !rst_n),
+    .enable(event_dropped || take || !rst_n),
     .test_enable(scan_en),
     .gated_clk(dropped_clk)
   );
 
   always_ff @(posedge dropped_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || take) begin
       dropped <= '0;
     end else begin
       dropped <= dropped + 32'd1;
@@ -70,7 +74,6 @@ module topo_top_counters
   // Synchronize the snapshot request
   logic request_sync;
   logic cancelled;
-  logic take;
 
   topo_sync u_request_sync (
     .clk(clk),
@@ -101,7 +104,7 @@ module topo_top_counters
     end
   end
 
-  // Copy into the snapshot registers
+  // Copy into the snapshot registers, and toggle the sequence bit at every copy
   logic snapshot_clk;
 
   topo_clock_gate u_snapshot_gate (
@@ -116,10 +119,12 @@ module topo_top_counters
       rate_before_snapshot <= '0;
       rate_after_snapshot <= '0;
       dropped_snapshot <= '0;
+      snapshot_sequence <= 1'b0;
     end else begin
       rate_before_snapshot <= SNAPSHOT_BITS'(rate_before);
       rate_after_snapshot <= SNAPSHOT_BITS'(rate_after);
       dropped_snapshot <= dropped;
+      snapshot_sequence <= !snapshot_sequence;
     end
   end
 

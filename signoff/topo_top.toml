@@ -286,5 +286,5 @@ reason = "top shadow configuration, held still from the commit request until the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_counters.rate_before_snapshot*", "u_counters.rate_after_snapshot*", "u_counters.dropped_snapshot*"]
-reason = "snapshot registers, copied before snapshot_done rises and read by the ring master after it is synchronized"
+from = ["u_counters.rate_before_snapshot*", "u_counters.rate_after_snapshot*", "u_counters.dropped_snapshot*", "u_counters.snapshot_sequence*"]
+reason = "snapshot registers and the snapshot sequence bit, loaded only in a copy cycle: copied before snapshot_done rises and read by the ring master after it is synchronized; after a ring reset or a time-out, the host's reads come at least 4 ring_clk cycles after the request has fallen and a last copy could have been made"
