@@ -39,14 +39,14 @@ synth-variant:
 # Floorplan, pins, taps, grid and scan flops
 floorplan: synth
 	$(STAGE) $(BUILD_DIR)/stamps/floorplan --log $(BUILD_DIR)/logs/1_floorplan.log \
-	  --inputs $(SYNTH_NETLIST) $(COMMON) $(MACRO_LEFS) $(MACRO_LIBS) flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pins.tcl flow/$(LEVEL)/pdn.tcl \
+	  --inputs $(SYNTH_NETLIST) $(COMMON) $(MACRO_LEFS) $(MACRO_LIBS) flow/$(LEVEL)/floorplan.tcl flow/$(LEVEL)/pins.tcl $(PIN_PLACEMENT) flow/$(LEVEL)/pdn.tcl \
 	  --outputs $(BUILD_DIR)/1_floorplan.def -- \
 	  $(PNR_RUN) flow/$(LEVEL)/floorplan.tcl
 
 # Global placement
 place: floorplan
 	$(STAGE) $(BUILD_DIR)/stamps/place --log $(BUILD_DIR)/logs/2_place.log \
-	  --inputs $(BUILD_DIR)/1_floorplan.def $(COMMON) $(CONSTRAINTS) flow/$(LEVEL)/place.tcl flow/$(LEVEL)/pins.tcl $(wildcard flow/$(LEVEL)/groups.tcl) \
+	  --inputs $(BUILD_DIR)/1_floorplan.def $(COMMON) $(CONSTRAINTS) flow/$(LEVEL)/place.tcl flow/$(LEVEL)/pins.tcl $(PIN_PLACEMENT) $(wildcard flow/$(LEVEL)/groups.tcl) \
 	  --outputs $(BUILD_DIR)/2_place.def -- \
 	  $(PNR_RUN) flow/$(LEVEL)/place.tcl
 

@@ -88,7 +88,7 @@ FINAL_TILE_LEF ?= build/tile/topo_tile.lef
 
 .PHONY: final-checks final-checks-tile final-checks-top
 .PHONY: final-floorplan-tile final-slices-tile final-vt-share-tile final-floorplan-top final-vt-share-top
-.PHONY: final-clock-rule-tile final-clock-rule-top final-spares-tile final-spares-top
+.PHONY: final-clock-rule-tile final-clock-rule-top final-spares-tile final-spares-top final-pins-top
 
 final-checks: final-checks-tile final-checks-top
 
@@ -115,7 +115,7 @@ final-spares-tile:
 	  --lef $(SPARE_LEFS) --report $(FINAL_TILE_REPORTS)/final_spares.rpt
 
 # Top
-final-checks-top: final-floorplan-top final-vt-share-top final-clock-rule-top final-spares-top
+final-checks-top: final-floorplan-top final-vt-share-top final-clock-rule-top final-spares-top final-pins-top
 
 final-floorplan-top:
 	$(PYTHON) scripts/check_floorplan.py --level topo_top --def $(FINAL_TOP_DEF) --final \
@@ -131,6 +131,10 @@ final-clock-rule-top:
 final-spares-top:
 	$(SPARE_CHECK) --def $(FINAL_TOP_DEF) --netlist $(FINAL_TOP_NETLIST) --settings flow/topo_top/config.mk \
 	  --lef $(SPARE_LEFS) $(FINAL_TILE_LEF) --report $(FINAL_TOP_REPORTS)/final_spares.rpt
+
+final-pins-top:
+	$(PYTHON) scripts/same_pins.py --base flow/topo_top/pin_placement.txt --signal-pins --layout $(FINAL_TOP_DEF) \
+	  --report $(FINAL_TOP_REPORTS)/final_pins.rpt
 
 # Reserve count of the counter clear on the top's final layout (plan, "ECO 1")
 .PHONY: eco-count

@@ -48,6 +48,9 @@ export EAST_PINS = decision* readout*
 export NORTH_PINS = ring_* scan_*
 export PIN_LAYERS = M4 M5 M6 M7
 
+# Pins as release 1.4 placed them, written by scripts/pin_placement.py from its final DEF
+export PIN_PLACEMENT = flow/topo_top/pin_placement.txt
+
 # Placement
 export REPAIR_AFTER = scan
 export REPAIR_FROM = 3_scan
