@@ -73,10 +73,11 @@ export ROUTER_NOISE_CURES = 0
 export HOLD_MARGIN = 5
 export ROUTED_HOLD_MARGIN = 5
 
-# Four routed rounds: a round's timer sees the nets that its own repair made without wires, so a hold cell it puts
+# Five routed rounds: a round's timer sees the nets that its own repair made without wires, so a hold cell it puts
 # at a tile pin can leave a long net behind a delay cell, over the slew limit, and a round's rerouting can move the
-# wires of a long path on the crosstalk bound, which only the next round's extraction shows
-export ECO_ROUNDS = 4
+# wires of a long path on the crosstalk bound, which only the next round's extraction shows. Release 1.5's fourth
+# rerouting left a broadcast path at -79.4 ps on the bound, which the fifth round repaired
+export ECO_ROUNDS = 5
 
 # Free the kit's delay cells for hold repair, which give more delay a cell than the smallest buffer
 export HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
