@@ -86,7 +86,8 @@
       "+test=resets",
       "+test=reset_main",
       "+test=reset_ring",
-      "+test=random_start +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=snapshot_clear"
     ]
   },
   "spec": "doc/interface.rst",

@@ -132,6 +132,18 @@ module topo_top_host (
       @(posedge ring_clk);
   endtask
 
+  // Assert ring_rst_n a delay after the call, between clock edges, and release it at a falling edge once it has
+  // been low for at least a number of whole cycles
+  task automatic ring_reset_at(input realtime delay, input int cycles);
+    #(delay);
+    ring_rst_n = 1'b0;
+    reset_countdown = cycles + 1;
+    discard();
+    collected_count = 0;
+    while (reset_countdown != 0)
+      @(posedge ring_clk);
+  endtask
+
   // Queue a command; bytes after cut_after are left out, with valid low in their place. The command starts once
   // gate responses have begun in all
   task automatic send(input logic [7:0] target, input logic [7:0] op, input logic [7:0] address,

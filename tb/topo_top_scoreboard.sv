@@ -18,7 +18,10 @@ module topo_top_scoreboard (
   localparam int TILE_WORDS = 32;
   localparam int CONFIG_WORDS = 16 * TILE_WORDS + 32;
   localparam int MAX_HYPOTHESES = 8;
-  localparam int MAX_HISTORY = 96;
+  // A snapshot taken while an event is offered in every cycle sees a new count in almost every cycle
+  localparam int MAX_HISTORY = 320;
+  localparam int MAX_COPIES = 4096;
+  localparam logic [7:0] TOP_REVISION = 8'd1;
   localparam int MISSING_AFTER = 80;
   // Decisions due this many cycles after rst_n falls may still appear, since no figure bounds the reset's reach
   localparam int RESET_REACH = 2;
@@ -32,10 +35,20 @@ module topo_top_scoreboard (
     logic [15:0][31:0] rate_after;
   } hypothesis_t;
 
+  // The 33 counters that a snapshot copies, as totals since the main reset
   typedef struct packed {
     logic [15:0][31:0] rate_before;
     logic [15:0][31:0] rate_after;
+    logic [31:0] dropped;
   } counters_t;
+
+  // One possible state of the snapshot registers: the totals at the copy before and at the last copy, which they
+  // hold the difference of, and the sequence bit
+  typedef struct packed {
+    counters_t earlier;
+    counters_t last;
+    logic sequence_bit;
+  } copy_t;
 
   typedef struct packed {
     logic [31:0] index;
@@ -76,7 +89,9 @@ module topo_top_scoreboard (
   longint last_accepted = 0;
   bit first_since_reset = 1;
   longint release_edge = 0;
+  // Dropped events as the design's counter holds them, and the cycles in which the next ones are recorded
   int dropped = 0;
+  longint drop_due[$];
   int accepted = 0;
   flight_t flights[$];
 
@@ -94,14 +109,23 @@ module topo_top_scoreboard (
   longint commit_close = 0;
   int switches = 0;
 
-  // Snapshot candidates
+  // Snapshot candidates: the totals seen while a snapshot command is open, and the states that the reads so far
+  // leave possible
   counters_t history[$];
-  counters_t previous[$];
-  int previous_low = 0;
   bit recording = 0;
-  int dropped_low = 0;
-  int dropped_high = 0;
-  bit [MAX_HISTORY-1:0] history_match = '0;
+  bit history_full = 0;
+  copy_t copies[$];
+  int snapshot_resets = 0;
+  bit copy_unknown = 0;
+  int sequence_then = 0;
+  int copies_made = 0;
+
+  // Accounts since the main reset: the sum of the intervals read, the registers of the last copy not read yet, and
+  // those with an interval never read
+  counters_t read_total = '0;
+  bit [32:0] unread = '0;
+  bit [32:0] incomplete = '0;
+  counters_t reading = '0;
 
   // Figures
   int decisions = 0;
@@ -117,6 +141,7 @@ module topo_top_scoreboard (
     obj_valid = 1'b0;
     obj_data = '0;
     hypotheses.push_back(zero_state(0));
+    copies.push_back('0);
   end
 
   function automatic void fail(string text);
@@ -274,9 +299,6 @@ module topo_top_scoreboard (
         $display("events: event %0d accepted in cycle %0d took configuration %0d", flight.index, flight.cycle, commit_target);
     end
     hypotheses = survivors;
-    if (recording && history.size() < MAX_HISTORY)
-      foreach (hypotheses[n])
-        history.push_back({hypotheses[n].rate_before, hypotheses[n].rate_after});
   endfunction
 
   // Main reset: every flight lost, every configuration and counter cleared
@@ -292,15 +314,21 @@ module topo_top_scoreboard (
     hypotheses.push_back(zero_state(0));
     commit_open = 0;
     dropped = 0;
+    drop_due.delete();
     first_since_reset = 1;
     last_presented = -1000;
+
+    // Counters, snapshot registers and the sequence bit to zero, whatever a snapshot in progress did. A request that
+    // reaches clk only after the reset is copied from zero, so an open snapshot records on
     history.delete();
-    history.push_back('0);
-    history_match = '0;
-    history_match[0] = 1'b1;
-    dropped_low = 0;
-    dropped_high = 0;
-    recording = 0;
+    record();
+    copies.delete();
+    copies.push_back('0);
+    copy_unknown = 0;
+    read_total = '0;
+    unread = '0;
+    incomplete = '0;
+    copies_made = 0;
     main_resets++;
   endfunction
 
@@ -338,6 +366,7 @@ module topo_top_scoreboard (
             late--;
           end else begin
             judge(flight, decision, readout);
+            record();
           end
           if (measure_interval && last_decision >= 0) begin
             interval_count++;
@@ -353,6 +382,13 @@ module topo_top_scoreboard (
         flight = flights.pop_front();
         fail($sformatf("no decision for event %0d accepted in cycle %0d", flight.index, flight.cycle));
       end
+    end
+
+    // Record each drop one cycle after its count, as judge records a trigger one cycle after its count
+    while (drop_due.size() != 0 && drop_due[0] <= cycle) begin
+      void'(drop_due.pop_front());
+      dropped++;
+      record();
     end
 
     edge_next = cycle + 1;
@@ -409,7 +445,7 @@ module topo_top_scoreboard (
         first_since_reset = 0;
         accepted++;
       end else begin
-        dropped++;
+        drop_due.push_back(edge_next + 2);
       end
       next_event++;
     end
@@ -532,71 +568,258 @@ module topo_top_scoreboard (
 
   // Snapshot bookkeeping
 
+  function automatic counters_t totals(hypothesis_t h);
+    return {h.rate_before, h.rate_after, 32'(dropped)};
+  endfunction
+
+  // Counter of a snapshot register: rates before the prescaler 0 to 15, after it 16 to 31, dropped events 32
+  function automatic int counter_index(logic [7:0] address);
+    if (address == ADDR_DROPPED_EVENTS)
+      return 32;
+    return (address[7:4] == 4'h3 ? 16 : 0) + int'(address[3:0]);
+  endfunction
+
+  function automatic logic [7:0] counter_address(int index);
+    if (index == 32)
+      return ADDR_DROPPED_EVENTS;
+    return index < 16 ? 8'(ADDR_RATE_BEFORE + index) : 8'(ADDR_RATE_AFTER + index - 16);
+  endfunction
+
+  function automatic logic [31:0] counter(counters_t c, int index);
+    if (index == 32)
+      return c.dropped;
+    return index < 16 ? c.rate_before[index] : c.rate_after[index - 16];
+  endfunction
+
+  function automatic bit [32:0] counters_used();
+    bit [32:0] used;
+    used = '0;
+    used[32] = 1'b1;
+    for (int k = 0; k < 16; k++)
+      if (k < tile_count) begin
+        used[k] = 1'b1;
+        used[16 + k] = 1'b1;
+      end
+    return used;
+  endfunction
+
+  // Keep every new total while a snapshot command is open: the copy takes one of them
+  function automatic void record();
+    counters_t now;
+    bit known;
+    if (!recording)
+      return;
+    foreach (hypotheses[n]) begin
+      now = totals(hypotheses[n]);
+      known = 0;
+      for (int m = history.size() - 1; m >= 0 && !known; m--)
+        known = history[m] == now;
+      if (known)
+        continue;
+      if (history.size() < MAX_HISTORY)
+        history.push_back(now);
+      else if (!history_full) begin
+        history_full = 1;
+        fail($sformatf("more than %0d totals while a snapshot was open", MAX_HISTORY));
+      end
+    end
+  endfunction
+
+  // States after a copy: the counts since the last copy, with the sequence bit toggled
+  function automatic void take_copy(bit keep_old);
+    copy_t next[$];
+    copy_t state;
+    bit seen;
+    if (keep_old)
+      next = copies;
+    foreach (copies[n]) begin
+      seen = 0;
+      for (int m = 0; m < n && !seen; m++)
+        seen = copies[m].last == copies[n].last && copies[m].sequence_bit == copies[n].sequence_bit;
+      if (seen)
+        continue;
+      foreach (history[h]) begin
+        state.earlier = copies[n].last;
+        state.last = history[h];
+        state.sequence_bit = ~copies[n].sequence_bit;
+        if (next.size() < MAX_COPIES)
+          next.push_back(state);
+      end
+    end
+    if (next.size() == MAX_COPIES)
+      fail($sformatf("%0d or more possible snapshot states; the reads did not narrow them", MAX_COPIES));
+    copies = next;
+  endfunction
+
+  // A copy known to be made: its registers are a new interval, and one never read leaves a gap in the accounts
+  function automatic void copy_counted();
+    incomplete |= unread;
+    unread = counters_used();
+    copies_made++;
+  endfunction
+
+  // A withdrawn snapshot that no read of the sequence bit has settled leaves the accounts unknown
+  function automatic void settle_unknown_copy();
+    if (!copy_unknown)
+      return;
+    incomplete |= counters_used();
+    unread = '0;
+    copy_unknown = 0;
+  endfunction
+
   function automatic void snapshot_begin();
     if (debug)
       $display("events: snapshot requested in cycle %0d", cycle);
-    previous.delete();
-    foreach (history[n])
-      if (n < MAX_HISTORY && history_match[n])
-        previous.push_back(history[n]);
-    previous_low = dropped_low;
+    settle_unknown_copy();
     history.delete();
-    foreach (hypotheses[n])
-      history.push_back({hypotheses[n].rate_before, hypotheses[n].rate_after});
-    dropped_low = dropped;
+    history_full = 0;
     recording = 1;
+    snapshot_resets = main_resets;
+    record();
   endfunction
 
+  // A done response: the copy was made. With a main reset since the request, it was made before the reset, which
+  // cleared it, or after it, from zero, and the sequence bit tells which
   function automatic void snapshot_end();
     recording = 0;
-    dropped_high = dropped;
-    history_match = '0;
-    foreach (history[n])
-      if (n < MAX_HISTORY)
-        history_match[n] = 1'b1;
+    settle_unknown_copy();
+    if (main_resets != snapshot_resets) begin
+      sequence_then = 0;
+      take_copy(1);
+      copy_unknown = 1;
+      return;
+    end
+    take_copy(0);
+    copy_counted();
   endfunction
 
-  // A snapshot withdrawn by a ring reset leaves the registers as they were, or has taken the copy
+  // A time-out comes only through a main reset, and leaves no copy after it
+  function automatic void snapshot_timed_out();
+    recording = 0;
+    if (main_resets == snapshot_resets) begin
+      fail("snapshot timed out with no main reset since its request");
+      snapshot_withdrawn();
+    end
+  endfunction
+
+  // A snapshot withdrawn by a ring reset may or may not have taken the copy; the sequence bit tells which
   function automatic void snapshot_withdrawn();
     if (debug)
       $display("events: snapshot withdrawn in cycle %0d", cycle);
-    foreach (previous[n])
-      if (history.size() < MAX_HISTORY)
-        history.push_front(previous[n]);
-    dropped_low = previous_low;
-    snapshot_end();
+    recording = 0;
+    settle_unknown_copy();
+    sequence_then = int'(copies[0].sequence_bit);
+    foreach (copies[n])
+      if (copies[n].sequence_bit != copies[0].sequence_bit)
+        sequence_then = -1;
+    take_copy(1);
+    copy_unknown = 1;
+  endfunction
+
+  function automatic string expected_values(int index);
+    string text;
+    logic [31:0] shown [$];
+    logic [31:0] value;
+    bit seen;
+    text = "";
+    foreach (copies[n]) begin
+      value = counter(copies[n].last, index) - counter(copies[n].earlier, index);
+      seen = 0;
+      foreach (shown[m])
+        seen |= shown[m] == value;
+      if (seen)
+        continue;
+      shown.push_back(value);
+      if (shown.size() <= 12)
+        text = {text, $sformatf(" %0d", value)};
+    end
+    if (shown.size() > 12)
+      text = {text, $sformatf(" and %0d more", shown.size() - 12)};
+    return text;
+  endfunction
+
+  // TILE_COUNT: NUM_TILES, the revision, and the sequence bit, which also settles a withdrawn snapshot
+  function automatic void check_tile_count(logic [31:0] value, string what);
+    copy_t kept[$];
+    if (value[15:8] != TOP_REVISION)
+      fail($sformatf("%s: TILE_COUNT %08x gives revision %0d, expected %0d", what, value, value[15:8], TOP_REVISION));
+    if (value[31:17] != 0)
+      fail($sformatf("%s: TILE_COUNT %08x has bits above the sequence bit", what, value));
+    foreach (copies[n])
+      if (copies[n].sequence_bit == value[16])
+        kept.push_back(copies[n]);
+    if (kept.size() == 0) begin
+      fail($sformatf("%s: snapshot sequence bit %0d, expected %0d", what, value[16], !value[16]));
+      return;
+    end
+    copies = kept;
+    if (copy_unknown) begin
+      copy_unknown = 0;
+      if (sequence_then < 0)
+        incomplete |= counters_used();
+      else if (value[16] != sequence_then[0])
+        copy_counted();
+    end
   endfunction
 
   function automatic void check_snapshot(logic [7:0] address, logic [31:0] value);
-    bit [MAX_HISTORY-1:0] match;
-    int k;
-    if (address == ADDR_DROPPED_EVENTS) begin
-      if (value < 32'(dropped_low) || value > 32'(dropped_high))
-        fail($sformatf("DROPPED_EVENTS is %0d, expected %0d to %0d", value, dropped_low, dropped_high));
+    copy_t kept[$];
+    int index;
+    if (address == ADDR_TILE_COUNT) begin
+      check_tile_count(value, "TILE_COUNT read with the snapshot registers");
       return;
     end
-    k = int'(address[3:0]);
-    if (debug) begin
-      string candidates;
-      candidates = "";
-      foreach (history[n])
-        if (history_match[n])
-          candidates = {candidates, $sformatf(" %0d", address[7:4] == 4'h2 ? history[n].rate_before[k] : history[n].rate_after[k])};
-      $display("events: snapshot register %02x reads %0d, candidates%s", address, value, candidates);
+    index = counter_index(address);
+    if (debug)
+      $display("events: snapshot register %02x reads %0d, candidates%s", address, value, expected_values(index));
+    foreach (copies[n])
+      if (counter(copies[n].last, index) - counter(copies[n].earlier, index) == value)
+        kept.push_back(copies[n]);
+    if (kept.size() == 0)
+      fail($sformatf("snapshot register %02x is %0d, expected one of%s", address, value, expected_values(index)));
+    else
+      copies = kept;
+    if (index == 32)
+      reading.dropped = value;
+    else if (index < 16)
+      reading.rate_before[index] = value;
+    else
+      reading.rate_after[index - 16] = value;
+
+    // Add a new interval to the accounts, once
+    if (copy_unknown) begin
+      incomplete[index] = 1'b1;
+    end else if (unread[index]) begin
+      unread[index] = 1'b0;
+      if (index == 32)
+        read_total.dropped += value;
+      else if (index < 16)
+        read_total.rate_before[index] += value;
+      else
+        read_total.rate_after[index - 16] += value;
     end
-    match = '0;
-    foreach (history[n])
-      if (history_match[n])
-        match[n] = (address[7:4] == 4'h2 ? history[n].rate_before[k] : history[n].rate_after[k]) == value;
-    if (match == '0) begin
-      string candidates;
-      candidates = "";
-      foreach (history[n])
-        if (history_match[n])
-          candidates = {candidates, $sformatf(" %0d", address[7:4] == 4'h2 ? history[n].rate_before[k] : history[n].rate_after[k])};
-      fail($sformatf("snapshot register %02x is %0d, expected one of%s", address, value, candidates));
-    end else
-      history_match = match;
+  endfunction
+
+  // With events drained after a snapshot: the intervals read add up to the counts since the main reset, for every
+  // register read after every copy
+  function automatic int check_accounts(string what);
+    int checked;
+    bit matched;
+    bit [32:0] used;
+    checked = 0;
+    used = counters_used();
+    for (int index = 0; index < 33; index++) begin
+      if (!used[index] || incomplete[index] || unread[index])
+        continue;
+      matched = 0;
+      foreach (hypotheses[n])
+        matched |= counter(totals(hypotheses[n]), index) == counter(read_total, index);
+      if (!matched)
+        fail($sformatf("%s: the intervals read of register %02x add up to %0d, but %0d were counted", what,
+                       counter_address(index), counter(read_total, index), counter(totals(hypotheses[0]), index)));
+      checked++;
+    end
+    return checked;
   endfunction
 
   function automatic void print_figures(bit interval);

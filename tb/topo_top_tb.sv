@@ -304,11 +304,13 @@ module topo_top_tb;
     logic [7:0] status;
     logic [31:0] value;
     command(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, 0, AT_ONCE, status, value);
-    if (status != DONE || value < 12 || value > 16)
+    if (status != DONE || value[7:0] < 12 || value[7:0] > 16) begin
       fail($sformatf("TILE_COUNT read: status %02x, value %0d", status, value));
-    else
-      board.tile_count = int'(value);
-    $display("bench: TILE_COUNT is %0d", value);
+    end else begin
+      board.tile_count = int'(value[7:0]);
+      board.check_tile_count(value, "TILE_COUNT read");
+    end
+    $display("bench: TILE_COUNT is %08x", value);
   endtask
 
   // Registers whose value cannot show: the bounds of a disabled window, the prescale factor of a masked-off tile
@@ -453,9 +455,9 @@ module topo_top_tb;
     post(TARGET_TOP, OP_READ, address, 0, DONE, 0, 0, 1, "read of a snapshot register");
   endtask
 
-  // Read DROPPED_EVENTS and both rates of every tile, of one tile in five, or of one tile in eight, a different
-  // part each time: the last in the trials of a withdrawn or reset snapshot, where one tile's rates tell the old
-  // copy from the new one
+  // Read TILE_COUNT, DROPPED_EVENTS and both rates of every tile, of one tile in five, or of one tile in eight, a
+  // different part each time. TILE_COUNT goes first, since its sequence bit tells whether a withdrawn snapshot
+  // took its copy
   localparam int EVERY_TILE = 1;
   localparam int TILE_IN_FIVE = 5;
   localparam int TILE_IN_EIGHT = 8;
@@ -463,6 +465,7 @@ module topo_top_tb;
 
   task automatic read_counters(input int spread, input bit after = 1);
     sample_phase++;
+    read_snapshot_register(ADDR_TILE_COUNT);
     for (int k = 0; k < board.tile_count; k++)
       if (k % spread == sample_phase % spread) begin
         read_snapshot_register(8'(ADDR_RATE_BEFORE + k));
@@ -722,9 +725,10 @@ module topo_top_tb;
       end
     join
     expect_response(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, DONE, AT_ONCE, "first command after both resets", value);
-    if (value < 12 || value > 16)
+    if (value[7:0] < 12 || value[7:0] > 16)
       fail($sformatf("TILE_COUNT is %0d", value));
-    board.tile_count = int'(value);
+    board.tile_count = int'(value[7:0]);
+    board.check_tile_count(value, "first command after both resets");
     last = board.tile_count - 1;
     board.wait_events(3);
     program_config(1, 0);
@@ -817,8 +821,9 @@ module topo_top_tb;
       end
     join
     expect_response(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, DONE, AT_ONCE, "first command after both resets", value);
-    if (value >= 12 && value <= 16)
-      board.tile_count = int'(value);
+    if (value[7:0] >= 12 && value[7:0] <= 16)
+      board.tile_count = int'(value[7:0]);
+    board.check_tile_count(value, "first command after both resets");
     board.wait_events(6);
     read_counters(TILE_IN_FIVE);
 
@@ -1005,6 +1010,293 @@ module topo_top_tb;
     read_counters(TILE_IN_FIVE);
   endtask
 
+  // Snapshots of revision 1
+
+  // Ring resets from 3 to 5 ring_clk cycles after the edge that samples the snapshot's last byte, about where the
+  // request first reaches clk, in steps that move across the clk phases
+  localparam int RING_TRIALS = 14;
+  localparam real RING_START_NS = 30.2;
+  localparam real RING_STEP_NS = 1.5;
+  // Main resets in clk cycles after that edge: the first ends before the request reaches clk, the next ones
+  // meet it pending or its copy before the done level has crossed, the last come after a done response is sure
+  int main_offsets[7] = '{32, 38, 42, 46, 50, 60, 76};
+  localparam int COPIED_AFTER_RESET = 0;
+  localparam int TIMED_OUT_AFTER_RESET = 1;
+  localparam int COPIED_BEFORE_RESET = 2;
+  int ring_copied = 0;
+  int ring_before_copy = 0;
+  real ring_first_copy_stopped = 1.0e9;
+  real ring_withdrawn_offered[$];
+  int main_outcomes[3] = '{0, 0, 0};
+  int last_outcome = COPIED_AFTER_RESET;
+  int recovered_by_read = 0;
+  int recovered_by_snapshot = 0;
+
+  task automatic read_sequence(input string what, output bit sequence_bit);
+    logic [7:0] status;
+    logic [31:0] value;
+    command(TARGET_TOP, OP_READ, ADDR_TILE_COUNT, 0, AT_ONCE, status, value);
+    if (status != DONE)
+      fail($sformatf("%s: status %02x", what, status));
+    else
+      board.check_tile_count(value, what);
+    sequence_bit = value[16];
+  endtask
+
+  // Read the last interval: TILE_COUNT, DROPPED_EVENTS and both rates of every tile that configuration 1 unmasks, or
+  // of tile 0 alone, which is read after every copy so that its accounts stay complete. A masked tile counts nothing
+  task automatic read_interval(input bit every);
+    read_snapshot_register(ADDR_TILE_COUNT);
+    read_snapshot_register(ADDR_DROPPED_EVENTS);
+    for (int k = 0; k < board.tile_count; k++)
+      if (k == 0 || (every && top_register_used(1, ADDR_PRESCALE + k))) begin
+        read_snapshot_register(8'(ADDR_RATE_BEFORE + k));
+        read_snapshot_register(8'(ADDR_RATE_AFTER + k));
+      end
+    settle();
+  endtask
+
+  // Send a snapshot and return at the ring_clk edge that samples its last byte
+  task automatic send_snapshot(input bit offer_every_cycle);
+    longint mark;
+    settle();
+    mark = host.bytes_sent + PACKET_BYTES;
+    host.send(TARGET_TOP, OP_SNAPSHOT, 8'h00, 0);
+    while (host.bytes_sent < mark - 1)
+      @(posedge ring_clk);
+    board.snapshot_begin();
+    if (offer_every_cycle)
+      board.start_stream(1);
+    while (host.bytes_sent < mark)
+      @(posedge ring_clk);
+  endtask
+
+  task automatic finish_snapshot(input string what);
+    logic [63:0] response;
+    bit found;
+    host.receive(response, found, HANDSHAKE_WAIT);
+    if (found && response == {TARGET_TOP, OP_SNAPSHOT, 8'h00, 32'h0, DONE}) begin
+      board.snapshot_end();
+    end else begin
+      fail($sformatf("%s: snapshot response %016x", what, response));
+      board.snapshot_withdrawn();
+    end
+  endtask
+
+  // An event offered in every cycle leaves one cycle in 24 in which no counter changes. The copy waits for it, and
+  // the drop in the cycle after must count in the next interval
+  task automatic snapshot_offered(input string what);
+    int gap;
+    gap = board.gap_override;
+    send_snapshot(1);
+    finish_snapshot(what);
+    board.start_stream(gap);
+  endtask
+
+  // Ring reset a delay after the edge that samples the snapshot's last byte, then the host's recovery
+  task automatic ring_trial(input real delay, input bit offered);
+    logic [63:0] response;
+    bit found;
+    bit first;
+    bit second;
+    bit copied;
+
+    // Counts to clear, drained where the copy must come at once
+    board.start_stream();
+    board.wait_events(2);
+    if (!offered)
+      board.drain();
+    read_sequence("TILE_COUNT before a ring reset", first);
+    send_snapshot(offered);
+    host.ring_reset_at(delay, 2);
+    host.idle(4);
+    board.stop_stream();
+    host.receive(response, found, 1);
+    if (found) begin
+      if (response != {TARGET_TOP, OP_SNAPSHOT, 8'h00, 32'h0, DONE})
+        fail($sformatf("snapshot before a ring reset: response %016x", response));
+      board.snapshot_end();
+    end else begin
+      board.snapshot_withdrawn();
+    end
+
+    // Read the registers if the sequence bit moved, else snapshot again
+    read_sequence("TILE_COUNT after a ring reset", second);
+    copied = found || second != first;
+    if (copied) begin
+      ring_copied++;
+      if (!offered && delay < ring_first_copy_stopped)
+        ring_first_copy_stopped = delay;
+      read_interval(0);
+    end else begin
+      ring_before_copy++;
+      if (offered)
+        ring_withdrawn_offered.push_back(delay);
+      snapshot("snapshot again after a ring reset");
+      read_interval(0);
+    end
+    $display("bench: ring reset %0.1f ns after a snapshot's last byte, %s: %s", delay,
+             offered ? "an event in every cycle" : "events stopped", copied ? "copy made" : "withdrawn before the copy");
+  endtask
+
+  // Main reset a number of clk cycles after the edge that samples the snapshot's last byte, then the recovery
+  task automatic main_trial(input int offset, input bit flowing, input bit want_first);
+    logic [63:0] response;
+    bit found;
+    bit first;
+    bit second;
+    bit done;
+    int outcome;
+    longint sent;
+
+    // Sequence bit as the trial wants it before the snapshot
+    if (flowing) begin
+      board.start_stream(20);
+      board.wait_events(3);
+    end
+    read_sequence("TILE_COUNT before a main reset", first);
+    if (first != want_first) begin
+      snapshot("snapshot to set the sequence bit");
+      read_interval(0);
+      read_sequence("TILE_COUNT before a main reset", first);
+    end
+
+    sent = host.ring_cycle;
+    send_snapshot(0);
+    board.wait_cycles(offset);
+    board.main_reset(2);
+    host.receive(response, found, HANDSHAKE_WAIT);
+    done = found && response[7:0] == DONE;
+    if (!found || response[63:8] != {TARGET_TOP, OP_SNAPSHOT, 8'h00, 32'h0} ||
+        !(done || (response[7:0] & 8'h0E) == TIMED_OUT))
+      fail($sformatf("snapshot across a main reset %0d cycles after its last byte: response %016x", offset, response));
+    else if (!done && host.last_start < sent + HANDSHAKE_TIMEOUT - 2)
+      fail($sformatf("snapshot across a main reset timed out after %0d ring cycles", host.last_start - sent));
+    if (done)
+      board.snapshot_end();
+    else
+      board.snapshot_timed_out();
+
+    // The sequence bit and the snapshot registers are zero after the reset, unless a request that reached clk
+    // after it was copied then
+    read_sequence("TILE_COUNT after a main reset", second);
+    if (second && !done)
+      fail($sformatf("sequence bit set after a main reset %0d cycles after a snapshot's last byte", offset));
+    read_interval(0);
+    outcome = !done ? TIMED_OUT_AFTER_RESET : second ? COPIED_AFTER_RESET : COPIED_BEFORE_RESET;
+    main_outcomes[outcome]++;
+
+    // A later reset cannot end before the request reaches clk when an earlier one did not
+    if (outcome == COPIED_AFTER_RESET && last_outcome != COPIED_AFTER_RESET)
+      fail($sformatf("main reset %0d cycles after a snapshot's last byte: copied after the reset, as no earlier one was",
+                     offset));
+    last_outcome = outcome;
+
+    // A sequence bit that moved needs no new snapshot; one that did not does
+    if (!done) begin
+      if (second != first) begin
+        recovered_by_read++;
+      end else begin
+        recovered_by_snapshot++;
+        snapshot("snapshot again after a main reset");
+        read_interval(0);
+      end
+    end
+    $display("bench: main reset %0d cycles after a snapshot's last byte, %s, sequence bit %0d before: %s", offset,
+             flowing ? "events flowing" : "events stopped", first,
+             outcome == COPIED_AFTER_RESET ? "copied after the reset" : done ? "done, copy cleared" : "timed out");
+
+    // Configuration 1 again, carried by an event
+    board.start_stream();
+    commit_config(1);
+    board.drain();
+  endtask
+
+  // Counts of every register since the main reset: each interval read once, none lost
+  task automatic check_accounts(input string what);
+    int checked;
+    board.drain();
+    snapshot(what);
+    read_interval(1);
+    checked = board.check_accounts(what);
+    $display("bench: case accounts %s: %0d copies since the main reset, the intervals of %0d registers add up, at %0.1f us",
+             what, board.copies_made, checked, $realtime / 1000.0);
+    if (checked == 0)
+      fail($sformatf("%s: no register was read after every copy", what));
+  endtask
+
+  task automatic run_snapshot_clear();
+    bit sequence_bit;
+    int withdrawn_in_clk;
+    start_up("reset", 10, 3);
+    board.start_stream();
+    program_config(1, 0);
+    commit_config(1);
+    board.start_stream(20);
+    board.wait_events(12);
+    board.drain();
+
+    // Two snapshots in a row with events stopped: the first takes every count, the second none
+    snapshot("first of two in a row");
+    read_interval(1);
+    if (board.reading.dropped == 0 || board.reading.rate_before == '0)
+      fail("no count for the first of two snapshots in a row to clear");
+    snapshot("second of two in a row");
+    read_interval(1);
+    if (board.reading != '0)
+      fail("the second of two snapshots in a row read counts");
+    read_sequence("TILE_COUNT after two snapshots in a row", sequence_bit);
+    $display("bench: case two in a row: the second read zero, sequence bit back to %0d, at %0.1f us", sequence_bit,
+             $realtime / 1000.0);
+
+    // Snapshots while events arrive, at the case's spacing and with an event in every cycle
+    board.start_stream();
+    for (int n = 0; n < 3; n++) begin
+      board.wait_events(5);
+      if (n == 0)
+        snapshot("snapshot in traffic");
+      else
+        snapshot_offered($sformatf("snapshot %0d with an event in every cycle", n));
+      read_interval(1);
+    end
+    $display("bench: case in traffic: 3 snapshots, 2 of them with an event in every cycle, at %0.1f us",
+             $realtime / 1000.0);
+    check_accounts("after the snapshots in traffic");
+
+    // Ring reset at a sweep of times after the snapshot's last byte, finer than a ring_clk cycle
+    for (int n = 0; n < RING_TRIALS; n++)
+      ring_trial(RING_START_NS + RING_STEP_NS * n, n % 2);
+    $display("bench: case ring reset: %0d trials, copy made in %0d, withdrawn before the copy in %0d, at %0.1f us",
+             RING_TRIALS, ring_copied, ring_before_copy, $realtime / 1000.0);
+    if (ring_copied == 0 || ring_before_copy == 0)
+      fail("ring reset trials: one side of the copy was never reached");
+
+    // A trial with events stopped that made the copy shows the request in clk by then. A later trial whose events
+    // held the copy back and that made none was withdrawn in clk before its copy cycle
+    withdrawn_in_clk = 0;
+    foreach (ring_withdrawn_offered[n])
+      withdrawn_in_clk += int'(ring_withdrawn_offered[n] > ring_first_copy_stopped);
+    $display("bench: case ring reset in clk: %0d trials with an event in every cycle withdrawn later than %0.1f ns, where events stopped gave a copy",
+             withdrawn_in_clk, ring_first_copy_stopped);
+    if (withdrawn_in_clk == 0)
+      fail("ring reset trials: no withdrawal reached clk before a copy that the events held back");
+    check_accounts("after the ring resets");
+
+    // Main reset at offsets on each side of the copy, with the recovery after it
+    foreach (main_offsets[n])
+      main_trial(main_offsets[n], n / 2 % 2, n % 2);
+    $display("bench: case main reset: %0d trials, %0d ended before the request reached clk, %0d timed out, %0d done with the copy cleared",
+             $size(main_offsets), main_outcomes[COPIED_AFTER_RESET], main_outcomes[TIMED_OUT_AFTER_RESET],
+             main_outcomes[COPIED_BEFORE_RESET]);
+    $display("bench: case recovery after a main reset: %0d by reading the registers, %0d by a new snapshot, at %0.1f us",
+             recovered_by_read, recovered_by_snapshot, $realtime / 1000.0);
+    if (main_outcomes[TIMED_OUT_AFTER_RESET] == 0 || main_outcomes[COPIED_BEFORE_RESET] == 0)
+      fail("main reset trials: the time-out or the copy before the reset was never reached");
+    if (recovered_by_read == 0 || recovered_by_snapshot == 0)
+      fail("main reset trials: one way of recovery was never taken");
+    check_accounts("after the main resets");
+  endtask
+
   // Main
 
   initial begin
@@ -1018,6 +1310,7 @@ module topo_top_tb;
       "reset_main": run_reset_main();
       "reset_ring": run_reset_ring();
       "random_start": run_random_start();
+      "snapshot_clear": run_snapshot_clear();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish();
