@@ -287,4 +287,25 @@ reason = "top shadow configuration, held still from the commit request until the
 [[crossing]]
 scheme = "qualified"
 from = ["u_counters.rate_before_snapshot*", "u_counters.rate_after_snapshot*", "u_counters.dropped_snapshot*", "u_counters.snapshot_sequence*"]
-reason = "snapshot registers and the snapshot sequence bit, loaded only in a copy cycle: copied before snapshot_done rises and read by the ring master after it is synchronized; after a ring reset or a time-out, the host's reads come at least 4 ring_clk cycles after the request has fallen and a last copy could have been made"
+reason = "snapshot registers and the snapshot sequence bit, loaded only in a copy cycle: copied before snapshot_done rises and read by the ring master after it is synchronized; after a ring reset or a time-out, a last copy comes within three clk cycles of the request's fall, and the host's next read at least 4 ring_clk cycles after it"
+
+# Faults of the counter clear, the sequence bit and the revision field, which the top's testbench must catch
+[[fault]]
+patch = "tests/faults/clear_skipped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/clear_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/dropped_not_cleared.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sequence_stuck.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/revision_bit.patch"
+fails = "bench"
