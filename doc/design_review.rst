@@ -377,3 +377,126 @@ its routing were not reached.
      - low
      - None needed: the model is unchanged.
      - not reached
+
+Release 1.5 review
+------------------
+
+Release 1.5 takes the change of ECO 1 as a revision of every layer of the
+top, since the count showed that the reserve could not carry it (the plan,
+"ECO 1"). The route was reviewed by reading before work began. R11, R12
+and R14 of the ECO 1 review hold for it, and R10 and R13 were findings of
+the metal-only route, which the count stopped before any patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The host reads rates over fixed intervals, and with free-running
+       counters it must keep the previous snapshot of 33 counters and
+       subtract across a wrap.
+     - medium
+     - A snapshot clears the counters that it copies in the copy cycle, from
+       release 1.5.
+     - ``top:snapshot_clear``; the model's self-test; ``runs/bench-top-2.rst``
+   * - W2
+     - The host cannot tell a part that clears from one that does not.
+     - medium
+     - ``TILE_COUNT[15:8]`` gives the revision, 1 from release 1.5.
+     - ``top:workload`` and every run that reads ``TILE_COUNT``; fault
+       ``revision_bit``
+   * - W3
+     - The reserve of release 1.4 cannot carry the clear, so a metal-only
+       change is not possible.
+     - high
+     - The top is revised in every layer. Its pins and outline stay those of
+       release 1.4, now placed from a file written from 1.4's final DEF,
+       since the first build moved 934 pins.
+     - ``make final-pins-top``; ``runs/signoff-6.rst``
+   * - W4
+     - A revision of the tile would change masks that need not change.
+     - low
+     - None needed: the tile keeps release 1.4's RTL, layout and figures.
+     - ``runs/signoff-6.rst`` (tile DEF, netlist and views byte-equal)
+   * - W5
+     - The top's RTL freeze and testbench had to move with the function.
+     - medium
+     - The top's RTL freeze moves to the change alone. Each check of release
+       1.4 is kept unless the change alters its expected value, and the
+       altered ones are listed.
+     - ``runs/bench-top-2.rst``
+   * - R10
+     - An ECO configuration that includes the top's could not set its own
+       design and synthesis.
+     - high
+     - A finding of the metal-only route, which the count stopped. The
+       revision needs no ECO configuration.
+     - not needed
+   * - R11
+     - Both clock gates of the counters are closed in the copy cycle.
+     - high
+     - Both enables take the copy condition, so the gates open for the
+       clear.
+     - ``top:snapshot_clear`` (events flowing through copies); fault
+       ``clear_skipped``
+   * - R12
+     - A ring reset after the copy and before done loses the unread interval
+       when the host retries.
+     - high
+     - The sequence bit in ``TILE_COUNT[16]`` and the host's recovery by a
+       read before and after the snapshot.
+     - ``top:snapshot_clear`` (ring resets on both sides of the copy); fault
+       ``sequence_stuck``
+   * - R13
+     - The metal-only stage would move neighbouring wires on M5 to M7.
+     - medium
+     - A finding of the metal-only route, which the count stopped.
+     - not needed
+   * - R14
+     - The reference model was both frozen and to be changed.
+     - low
+     - The model gives revision 1 by default and revision 0 on request.
+     - the model's self-test
+   * - R15
+     - A snapshot times out only through a main reset while ``clk`` runs,
+       and no copy may follow a time-out's withdrawal.
+     - medium
+     - Specified. The review gave 24 cycles to the first cycle without a
+       counter change. The model's search of every allowed input finds at
+       most 48 cycles in a row with a change, so a copy comes within 49
+       cycles, still far inside the 512 ``ring_clk`` cycles of the time-out.
+     - the model's self-test (longest run 48); ``top:snapshot_clear`` (main
+       resets on both sides of the copy)
+   * - R16
+     - A main reset clears the sequence bit, which inverts a host's count of
+       its toggles.
+     - medium
+     - The specification gives the reset value and a recovery that compares
+       two reads and never counts toggles.
+     - ``top:snapshot_clear`` (recovery after a main reset); the model's
+       self-test
+   * - R17
+     - The drawn mutants cannot express a clear a cycle late or one that
+       misses the dropped-event counter, and CI's top job ran no faults.
+     - low
+     - Five faults of the new logic in the top's configuration, run by CI's
+       top job.
+     - sign-off ``faults``; ``runs/bench-top-2.rst``
+   * - R18
+     - A wrap between snapshots cannot be reached in a run.
+     - low
+     - The specification gives the longest interval (4.2 s for the
+       dropped-event counter), and the model covers the wrap.
+     - the model's self-test
+   * - R19
+     - The snapshot registers' crossing reason did not cover the recovery's
+       reads after a ring reset or a time-out.
+     - low
+     - The sequence bit is declared with the snapshot registers, with a
+       reason that covers those reads.
+     - sign-off ``crossings``

@@ -102,11 +102,11 @@ view.
 Block     ``DESIGN.v``     Physical cells  ``DESIGN_physical.v``
 ========= ================ =============== ======================
 topo_tile 18,550           19,728          38,278
-topo_top  36,488           150,974         187,462
+topo_top  38,530           149,919         188,449
 ========= ================ =============== ======================
 
 The cells of ``DESIGN_physical.v`` are the components of the final DEF
-(run ``signoff-5``). The top's counts include its 16 tiles.
+(run ``signoff-6``). The top's counts include its 16 tiles.
 
 Parasitics
 ----------
@@ -142,16 +142,15 @@ analysis, exceptions, drivers and loads as the project's. Every
 ``at_mean_arrival`` call is resolved to a fixed reference pin, so each port delay counts from
 that register's clock arrival, which your timer computes at every corner.
 The pin is chosen once for SS, TT and FF together, and its arrival is
-within 0.5 ps of the mean at each (run ``signoff-5``):
+within 0.5 ps of the mean at each (run ``signoff-6``):
 
 ========= ========== ====================================================== ======= ======= =======
 Block     Clock      Reference pin                                          SS (ps) TT (ps) FF (ps)
 ========= ========== ====================================================== ======= ======= =======
 topo_tile clk        ``u_pair_engine.stage_slot[38]$_SDFF_PP0_/CLK``        +0.1    +0.1    0.0
 topo_tile ring_clk   ``u_ring_node.g_window[1].low[21]$_DFF_P_/CLK``        +0.1    −0.1    −0.2
-topo_top  clk        ``u_result.g_capture[14].cond[4]$_DFF_P_/CLK``         0.0     0.0     0.0
-topo_top  ring_clk   ``u_ring_master.u_registers.g_prescale[2]``            +0.1    0.0     −0.1
-                     ``.factor[22]$_DFF_P_/CLK``
+topo_top  clk        ``u_result.mask_active[14]$_SDFF_PP0_/CLK``            −0.5    −0.2    −0.3
+topo_top  ring_clk   ``u_ring_master.return_data[4]$_DFFE_PP_/CLK``         +0.1    −0.1    0.0
 ========= ========== ====================================================== ======= ======= =======
 
 The other differences from the project's SDC are of form only:
@@ -198,12 +197,13 @@ and you must do the same to time shift mode in an OpenSTA-based timer.
 Results
 -------
 
-On the layouts of run ``signoff-5`` (commit c5bb379, release 1.4), written
-by ``make handoff`` in the same clean checkout beside the release runs, the
-read-back passed in all 12 sessions and ``MANIFEST`` names commit c5bb379.
-The slack of both blocks equals sign-off's within 0.5 ps in every session.
-The flow's final reports come from the router's own timer on its own
-extraction.
+On the layouts of run ``signoff-6`` (commit 654c19e, release 1.5), written
+by ``make handoff`` in a checkout of the same commit on the clean run's
+build, beside the top's release run, the read-back passed in all 12
+sessions and ``MANIFEST`` names commit 654c19e. The tile's slack equals
+sign-off's within 0.5 ps in every session, and the top's within 1.8 ps
+(func at SS, +68.9 against +67.1 ps), which was not traced. The flow's
+final reports come from the router's own timer on its own extraction.
 
 ========= ====== ====== ===================== ===================== =====================
 Block     Mode   Corner Read-back setup, hold Sign-off setup, hold  Flow final setup, hold
@@ -215,21 +215,26 @@ topo_tile func   FF     +221.3, +11.0         +220.8, +11.0         +220.3, +11.
 topo_tile shift  SS     +358.4, +29.3         +358.4, +29.3
 topo_tile shift  TT     +558.1, +19.4         +558.1, +19.4
 topo_tile shift  FF     +670.5, +11.0         +670.5, +11.0
-topo_top  func   SS     +76.1, +26.3          +76.1, +26.3          +66.0, +28.3
-topo_top  func   TT     +237.7, +17.0         +237.2, +17.0
-topo_top  func   FF     +296.5, +9.7          +296.6, +9.7          +271.2, +10.7
-topo_top  shift  SS     +258.8, +26.3         +258.8, +26.3
-topo_top  shift  TT     +482.1, +17.0         +482.1, +17.0
-topo_top  shift  FF     +590.3, +9.7          +590.3, +9.7
+topo_top  func   SS     +68.9, +23.8          +67.1, +23.8          +62.0, +23.9
+topo_top  func   TT     +229.5, +14.1         +228.4, +14.1
+topo_top  func   FF     +298.5, +7.9          +299.5, +7.9          +271.6, +8.0
+topo_top  shift  SS     +192.0, +23.8         +192.0, +23.8
+topo_top  shift  TT     +420.8, +14.1         +420.8, +14.1
+topo_top  shift  FF     +544.9, +7.9          +544.9, +7.9
 ========= ====== ====== ===================== ===================== =====================
 
 No TNS is negative in any session. The sign-off figures are those of the
-sign-off reports of run ``signoff-5``, and the flow's are
-``BUILD/reports/final.summary.rpt``. The tables of releases 1.0, 1.1 and
-1.3 are in this file's history at commits fd84308, c65932c and 4a5f6bc.
-Release 1.3's read-back of the top's func mode at FF read 298.6 ps on a
-scan output against sign-off's 320.7 ps, and release 1.4's agrees with
-sign-off.
+sign-off reports of run ``signoff-6``, and the flow's are
+``BUILD/reports/final.summary.rpt``. The tables of releases 1.0, 1.1, 1.3
+and 1.4 are in this file's history at commits fd84308, c65932c, 4a5f6bc and
+9c77f79.
+
+The tile's hand-off files are release 1.4's. Against the hand-off of
+release 1.4 (``MANIFEST`` of commit c5bb379), its abstract, netlists,
+timing views, constraints, spare list and reports have the same
+``sha256sum``, its SPEF differs in the date line alone, and its GDS holds
+the same cells and shapes (KLayout's ``LayoutDiff``) with new date stamps.
+The top's abstract is also unchanged, since its pins and outline are 1.4's.
 
 Spare cells
 -----------
@@ -246,7 +251,7 @@ with the lower-left corner of each cell in µm::
 Block     Islands Cells Gates Flops Tie cells
 ========= ======= ===== ===== ===== =========
 topo_tile 8       146   112   18    16
-topo_top  38      648   532   40    76
+topo_top  40      682   560   42    80
 ========= ======= ===== ===== ===== =========
 
 The integration guide says how a metal-only ECO is made and judged.

@@ -13,12 +13,14 @@ specification
 behaviour, and this guide gives what you need to place, power, clock and
 test the block.
 
-Layout figures come from ``signoff-5``, the run from a clean checkout that
-rebuilt and checked both levels for release 1.4 (``runs/signoff-5.rst``).
-Release 1.4 keeps the outlines, pins, port budgets and view names of
-release 1.3, and adds spare cells to both levels for metal-only ECOs
-("Metal-only ECO" below), which changes the placement behind the pins, the
-clock trees and the tile's views.
+Layout figures come from ``signoff-6``, the run from a clean checkout that
+rebuilt and checked both levels for release 1.5 (``runs/signoff-6.rst``).
+Release 1.5 keeps the outlines, pins, port budgets and view names of
+release 1.4 and the tile as 1.4 made it. It changes the top's snapshot, so
+that a snapshot clears the counters it copies ("Reading rates" below), and
+the top's netlist, parasitics, clock tree and GDS with it. Release 1.4
+added spare cells to both levels for metal-only ECOs ("Metal-only ECO"
+below).
 
 Outline and orientation
 -----------------------
@@ -87,8 +89,10 @@ to shorten the wires to the registers inside, so ``obj_data`` and
 LEF, and let your router or pin assignment follow it rather than a bus
 order. For example, ``clk`` is on M4 at y = 319.836 µm on the west edge,
 and ``ring_clk`` on M5 at x = 229.548 µm on the north edge. The pins of
-releases 1.2 to 1.4 are the same, and release 1.1's stood elsewhere along
-the same edges.
+releases 1.2 to 1.5 are the same, and release 1.1's stood elsewhere along
+the same edges. From release 1.5 the top's flow places them from a file
+written from release 1.4's layout, so they stay where they are when the
+logic behind them changes.
 
 The tile has its inputs, clocks, resets and scan inputs on the west edge
 (238 pins, M4 138 and M6 100, y = 2.028 to 48.972 µm) and its results, ring
@@ -177,10 +181,10 @@ in the tiles, because the drops of the two levels add. The drop of the
 chip up to the bumps is outside this budget.
 
 ====== ============================== =============================== ======================
-Rail   Top (``signoff-5``, limit 2%)  Tile (``signoff-5``, limit 1%)  Sum (limit 3%)
+Rail   Top (``signoff-6``, limit 2%)  Tile (``signoff-6``, limit 1%)  Sum (limit 3%)
 ====== ============================== =============================== ======================
-VDD    1.01% (7.06 mV)                0.40% (2.77 mV)                 1.41%
-VSS    0.92% (6.47 mV)                0.33% (2.33 mV)                 1.25%
+VDD    0.83% (5.83 mV)                0.40% (2.77 mV)                 1.23%
+VSS    0.82% (5.71 mV)                0.33% (2.33 mV)                 1.15%
 ====== ============================== =============================== ======================
 
 Clocks
@@ -210,7 +214,7 @@ The clock trees of the top are built from its ``clk`` and ``ring_clk``
 pins by the tree builder, with a skew limit of 12 ps, and balanced against
 the tiles' insertion delay from their timing views. The table gives the
 insertion delay from each clock pin on the released layouts (run
-``signoff-5``, release 1.4), as ``make clock-report`` measures it on
+``signoff-6``, release 1.5), as ``make clock-report`` measures it on
 sign-off's extraction: the late arrival of the rising edge at the top's own
 registers and at the tile clock pins, without the derates. The tile pins
 add the tile's own insertion (134 to 156 ps at SS, 81 to 95 ps at FF for
@@ -220,20 +224,22 @@ add the tile's own insertion (134 to 156 ps at SS, 81 to 95 ps at FF for
 Clock      Corner  Mean (ps)     Earliest to latest   Skew    Tile pins, earliest
                                  register (ps)        (ps)    to latest (ps)
 ========== ======= ============= ==================== ======= =====================
-clk        SS      483.1         455.7 to 504.2       48.6    321.6 to 348.4
-clk        TT      358.1         338.0 to 373.4       35.4    240.6 to 259.3
-clk        FF      287.5         271.4 to 299.4       28.0    193.2 to 208.6
-ring_clk   SS      457.9         436.2 to 468.5       32.3    312.6 to 336.6
-ring_clk   TT      345.5         331.4 to 354.8       23.4    239.7 to 257.1
-ring_clk   FF      281.7         271.6 to 290.7       19.1    198.5 to 211.8
+clk        SS      424.6         407.7 to 457.1       49.3    258.9 to 301.3
+clk        TT      318.6         304.6 to 342.1       37.5    196.0 to 229.0
+clk        FF      258.5         245.9 to 280.2       34.3    160.3 to 188.2
+ring_clk   SS      494.8         481.8 to 501.0       19.1    362.1 to 374.6
+ring_clk   TT      374.0         363.0 to 378.4       15.4    275.8 to 281.9
+ring_clk   FF      305.3         295.1 to 309.1       14.0    225.5 to 232.4
 ========== ======= ============= ==================== ======= =====================
 
 Sign-off's own mean arrival, which the port budgets count from, is taken
 midway between the early and late arrivals with the derates, on the same
 layout. Inside the tile the mean arrival of ``clk`` is 160.4 ps at SS,
 118.7 ps at TT and 95.8 ps at FF, and its skew 12.0 ps at SS. Release
-1.4's top arrives 39.5 ps later than release 1.3's at SS (443.6 ps), most
-of it with the islands of spare cells (``runs/signoff-5.rst``).
+1.5's ``clk`` arrives 58.5 ps earlier than release 1.4's at SS (483.1 ps)
+and its ``ring_clk`` 36.9 ps later (457.9 ps), because the tree builder
+made new trees for the revised netlist (``runs/signoff-6.rst``). The
+tiles' views carry the difference.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -324,7 +330,8 @@ cancels it with a time-out. Events in cycles 0 to 3 after the release are
 ignored without being counted as dropped.
 
 A main reset drops the events in flight and clears the active
-configurations, the prescaler counts and the rate counters. A ring reset
+configurations, the prescaler counts, the rate and dropped-event counters,
+the snapshot registers and, from release 1.5, the snapshot sequence bit. A ring reset
 ends the command in progress without a response and loses the packets on
 the ring. The section "Resets" of the interface specification gives the
 exact cycles.
@@ -382,6 +389,42 @@ Events must be at least 24 ``clk`` cycles apart. The block drops a closer
 event, counts it in the dropped-event counter and gives no decision for
 it.
 
+Reading rates
+-------------
+
+From release 1.5 a snapshot also clears the 33 counters that it copies, in
+the same cycle, so each snapshot gives the counts since the one before,
+and you need not subtract across a wrap. Read ``TILE_COUNT`` (top address
+0x41) to tell the releases apart:
+
+========= ============================ ====================================
+Bits      Field                        Value
+========= ============================ ====================================
+[7:0]     ``NUM_TILES``                16
+[15:8]    revision                     0 up to release 1.4, 1 from 1.5
+[16]      snapshot sequence bit        toggles at every copy, 0 after a
+                                       main reset (revision 1 only)
+========= ============================ ====================================
+
+A snapshot that ends with done has made its copy, and you read the
+snapshot registers after it. A snapshot can also end without done: a ring
+reset ends it with no response, and a main reset can make it time out
+(0x0A), which is the only way it times out while ``clk`` runs. With
+clearing, sending it again could overwrite an interval that was copied and
+not yet read. To avoid that, read ``TILE_COUNT`` before every snapshot,
+and after one that ended without done read it again. If the sequence bit
+changed, the copy was made, so read the snapshot registers and do not
+send the snapshot again. If it did not change, send the snapshot again.
+Compare the two reads. Do not count the bit's toggles, because a main
+reset sets it to zero whatever its count.
+
+A main reset clears the counters and the snapshot registers, so the counts
+since the last snapshot are lost with it, as in every release. Over the
+recovery above no other count is lost or read twice. A counter wraps at
+2\ :sup:`32`. The dropped-event counter can reach that in 4.2 s at most
+(23 drops in every 24 cycles), so take a snapshot at least that often if
+you read it. The rate counters need 97 s.
+
 Scan
 ----
 
@@ -393,18 +436,18 @@ its domain to ``scan_out[j]``. The reset synchronizers are the only
 registers outside the chains.
 
 The lengths were traced on the routed netlists and shifted through each
-chain by ``make own-checks`` (``signoff-5``, with the spare flops):
+chain by ``make own-checks`` (``signoff-6``, with the spare flops):
 
 ========== ========== ============ ================== =================
 Chains     Clock      Tile flops   Flops of the top   Top chain length
 ========== ========== ============ ================== =================
 0 to 12    clk        275          416                4,816
-13         clk        264          412                4,636
+13         clk        264          415                4,639
 14         ring_clk   268          439                4,727
 15         ring_clk   267          439                4,711
 ========== ========== ============ ================== =================
 
-The top holds 76,682 scan flops in all, 6,698 of them outside the tiles,
+The top holds 76,685 scan flops in all, 6,701 of them outside the tiles,
 and the shortest chain is 3.7% shorter than the longest. On the routed
 top, chains 0 to 13 return the shifted data inverted and chains 14 and 15
 do not, so take the polarity from the netlist.
@@ -425,17 +468,18 @@ Sign-off grounds the coupling capacitance. Each release since 1.2 is also
 timed on a worst-case bound of it, with the coupling of sign-off's
 extraction times 0 on early arrivals and times 2 on late ones
 (``make crosstalk``, and the plan, "Crosstalk bound"). On the layouts of
-run ``signoff-5``:
+run ``signoff-6``:
 
 =========== ================ ================ ============================
 Level       Setup at SS      Hold, worst      Through the tile inputs
 =========== ================ ================ ============================
 tile        +5.1 ps          +10.2 ps
-top         −3.3 ps          +7.2 ps
-flat        +4.8 ps          +8.3 ps          +22.1 ps or more, hold
+top         −36.8 ps         +2.0 ps
+flat        −2.1 ps          +7.4 ps          +16.2 ps or more, hold
 =========== ================ ================ ============================
 
-The top's setup on the bound misses by 3.3 ps (TNS −11.5 ps). Every clock net of
+The top's setup on the bound misses by 36.8 ps (TNS −2,075.7 ps) on the
+object inputs, and flat by 2.1 ps. Every clock net of
 both levels is routed with double spacing. The coupling between the top's
 wires and the tiles' own wires is not in these numbers, because each
 level's extraction sees the other as an obstruction, and neither is

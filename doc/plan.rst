@@ -336,6 +336,18 @@ share, and would need a ninth island or a larger mix.
 spares by kind and island, tied inputs, open outputs, the flops on their
 clock and on a scan chain, the reach and the share.
 
+The reserve carries a change of a few gates and at most one register near
+each point of the fix: the patch kinds above, a new register bit with its
+toggle or load term, or a new field in a read multiplexer. A trial patch
+of two gates passed sign-off at each level (``runs/eco-1.rst``). It cannot
+carry a change that touches every bit of a wide datapath, because the
+islands hold about 14 gates each and synthesis folds control terms such as
+a reset or a clear into each bit's own gates. The counter clear of ECO 1
+needed a new gate at 478 of the 1,056 counters, against 110 spare gates
+within reach and 418 in the whole top (``runs/eco-2.rst``), so such a
+change needs a revision of the base layers. Its revision field and
+sequence bit alone, about ten gates and one flop, would have fitted.
+
 In the tile, the slice placement takes the nearest free site for each
 slice register, around the spares as around the taps, and every slice
 register still lies within 2 µm of its site. The islands add 16
@@ -369,7 +381,9 @@ Before any routing the change was counted on release 1.4's final top
 netlist and layout with ``make eco-count`` (``scripts/eco_count.py`` and
 ``flow/topo_top/eco_count.tcl``, run ``eco-2``, ``runs/eco-2.rst``). The
 count shows that the reserve cannot carry the clear, so the change was not
-made. The count finds the units by the register and clock gate names that
+made in metal. It went instead into release 1.5 as a revision of every
+layer of the top, with the tile unchanged (``doc/releases.rst``, 1.5). The
+count below stays as it was made on release 1.4. The count finds the units by the register and clock gate names that
 synthesis keeps (``u_counters.rate_before[N]``, ``u_counters.dropped[N]``,
 ``u_main_reset.copy_rst_n[N]``, ``u_counters.u_rate_gate.u_icg``,
 ``u_ring_master.response_data[N]`` and the like), and the rest by tracing
@@ -468,7 +482,7 @@ What would carry the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * A base-layer release: the change in the RTL, through the whole flow. Every
-  mask changes.
+  mask changes. This is the route that release 1.5 took for the top.
 * A clear in the cycle after the copy, with the copy made only when the
   next cycle holds no count. The snapshot registers are not clocked then,
   so the shared pins could move as well and no gate is needed at the
@@ -648,3 +662,9 @@ The RTL is frozen at commit d672826, the last commit that changed a file
 under ``rtl/``. Both levels were laid out and signed off from it. From
 then on a change of the RTL needs a reason from a sign-off report, a review
 or a failing test, recorded in ``runs/`` with the change.
+
+For release 1.5 the top's freeze moved for one change alone, the counter
+clear with its revision field and sequence bit, because the interface
+specification changed and the count of ``runs/eco-2.rst`` showed that the
+reserve could not carry it. The top's RTL is frozen at commit 20f94c7. The
+tile's RTL is unchanged and stays frozen at d672826.

@@ -343,6 +343,56 @@ give the causes and fixes.
      -
      -
      - does not fit: 478 new gates needed, 110 spare gates in reach; ECO stopped
+   * - ``top-pins-1``
+     - 20f94c7
+     - top
+     - routed, release 1.4's flow on the revised RTL
+     - +32.9 (router's timer)
+     - 0
+     - +11.9
+     -
+     - 0
+     - 934 of 980 pins moved from release 1.4's; pins placed from 1.4's file from then on
+   * - ``top-rounds-1``
+     - 43a737e
+     - top
+     - routed, four and five repair rounds
+     - +62.3 (four), +67.1 (five); bound −79.4 (four), −36.8 (five)
+     - bound −1,789.5, −2,075.7
+     - bound +0.5 (four), +2.0 (five)
+     - 6
+     - 0
+     - the fifth round repairs a broadcast path left by the fourth's rerouting
+   * - ``bench-top-2``
+     - 852d940
+     - top
+     - testbench of the snapshot clear
+     -
+     -
+     -
+     -
+     -
+     - new bench fails on 1.4's RTL (0 of 8), 1.4's bench fails on the new RTL only where the change alters the value; five faults caught
+   * - ``signoff-6``
+     - 654c19e
+     - tile, top
+     - clean checkout to sign-off, crosstalk bound and own checks
+     - tile +61.7, top +67.1; bound tile +5.1, top −36.8, flat −2.1
+     - bound top −2,075.7
+     - tile +11.0, top +7.9 (sign-off); bound tile +10.2, top +2.0, flat +7.4
+     - 6
+     - 0 (deck: 0)
+     - both SIGNOFF PASS; tile byte for byte 1.4's; top 38,514 cells, 5,080.1 µm², pins and outline of 1.4
+   * - ``release-1.5``
+     - 654c19e
+     - tile, top
+     - ``--release`` on ``signoff-6``'s layouts
+     - tile +61.7, top +67.1
+     - 0
+     - tile +11.0, top +7.9
+     -
+     - 0 (deck: 0)
+     - both SIGNOFF PASS, release
 
 Records
 -------
@@ -380,3 +430,7 @@ Records
   the release runs.
 * ``runs/eco-2.rst``: the count of ECO 1 (counters cleared by the
   snapshot) on release 1.4's top, which stopped it before any patch.
+* ``runs/bench-top-2.rst``: the top's testbench for the snapshot clear of
+  release 1.5, its faults and its runs on release 1.4's RTL.
+* ``runs/signoff-6.rst``: the clean-checkout sign-off of release 1.5, its
+  figures against release 1.4 and the causes of those that moved.
