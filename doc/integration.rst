@@ -528,7 +528,11 @@ A fix is made in the block's repository, not in the chip:
    them.
 
 ``runs/eco-1.rst`` records a trial patch at each level that passed
-sign-off this way with no cell added, removed, moved or resized.
+sign-off this way with no cell added, removed, moved or resized, and the
+top's again on release 1.5. The reserve carries a fix of a few gates and
+at most a register near each point of the change. A change at every bit
+of a wide datapath does not fit, as the counter clear of release 1.5 did
+not (``runs/eco-2.rst``), and needs a revision of the base layers.
 
 Rebuilding the block
 --------------------

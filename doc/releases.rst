@@ -1,6 +1,98 @@
 Releases
 ========
 
+1.5
+---
+
+Release 1.5 is commit 654c19e: the layouts of the clean-checkout run
+``signoff-6`` (``runs/signoff-6.rst``), built by that commit's flow from
+the tile's frozen RTL of commit d672826 and the top's of commit 20f94c7,
+and released by ``signoff run signoff/NAME.toml --release`` at both levels
+at the same commit on those layouts. It revises every layer of the top for
+one change of function, and leaves the tile as release 1.4 made it.
+
+What changed against 1.4:
+
+* a snapshot clears the 33 counters that it copies, in the copy cycle, so
+  that each snapshot gives the counts since the one before (the interface
+  specification, "Snapshots of revision 1");
+* ``TILE_COUNT`` gives the revision in bits [15:8] (1) and the snapshot
+  sequence bit in bit 16, which toggles at every copy and is zero after a
+  main reset, for the host's recovery from a snapshot that ended without
+  done (the integration guide, "Reading rates");
+* the sequence bit's crossing is declared with the snapshot registers';
+* the top's testbench checks the snapshots as intervals, with a new run of
+  the cases at the limits, and five faults of the new logic are run by
+  sign-off and by CI (``runs/bench-top-2.rst``);
+* the reference model gives revision 1 and searches every allowed input
+  for the longest run of counter changes (48 cycles);
+* the top's pins are placed from release 1.4's, and a final check compares
+  them;
+* the top's routed repair runs five rounds instead of four.
+
+Every mask of the top is new, since the top was laid out again from its
+netlist, and no mask of the tile changed: the tile's GDS is built from the
+same final DEF, byte for byte that of 1.4. The top's die area and its 980
+pins are those of 1.4.
+
+============ ======================= ==========================================
+Level        Release verdict         Sign-off figures (1.4 in brackets)
+============ ======================= ==========================================
+topo_tile    SIGNOFF PASS, release   unchanged: utilization 58.4%, 2,831.3 µm²
+                                     of cells, setup +61.7 ps, hold +11.0 ps,
+                                     7.29 mW, IR 0.40%
+topo_top     SIGNOFF PASS, release   setup +67.1 ps (+76.1), hold +7.9 ps
+                                     (+9.7), IR 0.83% (1.01%), 119.9 mW
+                                     (119.8), 5,080.1 µm² of cells (4,881.0),
+                                     38,514 cells with the spares (36,472)
+============ ======================= ==========================================
+
+Against the goals and figures of 1.4 (1.4 in brackets):
+
+=================================== ========================== =====================
+Goal or figure                      Measured                   Met
+=================================== ========================== =====================
+hold on the bound ≥ 0 everywhere    tile +10.2, top +2.0       yes
+                                    (+7.2), flat +7.4 ps
+setup on the bound ≥ 0 (goal)       tile +5.1, top −36.8       no, in the top and
+                                    (−3.3), flat −2.1 ps       flat
+top's mean arrival of ``clk`` at SS 424.6 ps (483.1)           fell by 12%
+top hold cells ≤ 5,000 (goal)       9,533 (7,491)              no, rose by 27%
+top reserve ≥ 1% of own cells       1.59%, 40 islands          yes
+trial patch passes sign-off with    SIGNOFF PASS, ``frozen``   yes
+``[frozen]``
+=================================== ========================== =====================
+
+The tree builder made a different tree for the revised netlist. It reaches
+the top's registers 58.5 ps earlier, but spreads the input and broadcast
+units by 36 to 40 ps, and hold repair paid for that with about 2,000 more
+hold cells (``runs/signoff-6.rst``).
+
+For integration, against 1.4: the top's netlist, parasitics, GDS and
+timing views are new, and its abstract, pins, outline, port budgets and
+view names are unchanged; the tile's views are unchanged; the host must
+know the clear, the revision field and the sequence bit, from release 1.5
+on (the integration guide, "Reading rates").
+
+Known weaknesses:
+
+* setup on the bound misses by 36.8 ps in the top (TNS −2,075.7 ps) and by
+  2.1 ps flat, on the object inputs;
+* the top has 9,533 hold cells against the goal of 5,000;
+* why the tree builder spreads the input and broadcast units further was
+  not traced;
+* the ring reset sweep of the testbench shows that both sides of the copy
+  were reached, not how near to the copy cycle each trial fell, since the
+  copy cycle is not seen at the ports;
+* a wrap between snapshots is covered by the model alone;
+* the top's pins are fixed to release 1.4's, so a new pin needs the pin
+  file written again;
+* the weaknesses of 1.4 that the change did not touch remain: the bound's
+  scope, flat timing in the router's timer, sign-off's DRC windows and no
+  ASAP7 LVS deck, the two surviving mutants of the top's draw, the trial
+  configurations that do not keep untouched wires, and the tile's reserve
+  near its least share.
+
 1.4
 ---
 
@@ -48,22 +140,22 @@ topo_top     SIGNOFF PASS, release   setup +76.1 ps (+72.2), hold +9.7 ps
 Against the goals of this release and the clock figures of 1.3 (1.3 in
 brackets):
 
-=================================== ========================== =====================
-Goal or figure                      Measured                   Met
-=================================== ========================== =====================
-reserve ≥ 0.5% of the tile's cells  0.58%                      yes
-reserve ≥ 1% of the top's own cells 1.57%                      yes
-tile within 58 ± 1% with spares     58.4%                      yes
-trial patch passes sign-off with    both levels, ``base_layers`` yes
+=================================== ============================== =====================
+Goal or figure                      Measured                       Met
+=================================== ============================== =====================
+reserve ≥ 0.5% of the tile's cells  0.58%                          yes
+reserve ≥ 1% of the top's own cells 1.57%                          yes
+tile within 58 ± 1% with spares     58.4%                          yes
+trial patch passes sign-off with    both levels, ``base_layers``   yes
 ``[frozen]``                        passed, 0 cells changed
-hold on the bound ≥ 0 everywhere    tile +10.2, top +7.2, flat yes
+hold on the bound ≥ 0 everywhere    tile +10.2, top +7.2, flat     yes
                                     +8.3 ps
-setup on the bound ≥ 0 (goal)       tile +5.1, top −3.3 (−5.3), no, in the top
+setup on the bound ≥ 0 (goal)       tile +5.1, top −3.3 (−5.3),    no, in the top
                                     flat +4.8 ps
-top's mean arrival of ``clk`` at SS 483.1 ps (443.6)           rose by 8.9%
-top hold cells                      7,491 (7,546)              within 2%
-tile hold cells                     463 (784)                  fell by 41%
-=================================== ========================== =====================
+top's mean arrival of ``clk`` at SS 483.1 ps (443.6)               rose by 8.9%
+top hold cells                      7,491 (7,546)                  within 2%
+tile hold cells                     463 (784)                      fell by 41%
+=================================== ============================== =====================
 
 The top's clock arrives 39.5 ps later, its tile pins 45.9 ps later (335.0
 against 289.1 ps), and the clock takes 48.4% of its own power (45.9%).

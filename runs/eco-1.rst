@@ -112,3 +112,30 @@ compare them with the unchanged synthesized netlist and RTL. A functional
 patch would also need its new netlist as ``files.synth``. The trial
 configurations keep the base layers, pins and outline, but not the wires
 of untouched nets: the router may move neighbours of the rerouted nets.
+
+Release 1.5
+-----------
+
+The top's trial was made again on release 1.5's top, the base that ships.
+``u_result.factor_active[269]`` moved from beside island 11 to
+(244.350, 280.800) µm, so ``scripts/trial_patch.py`` wrote the patch again
+at the nearest island, 02, 10.7 µm away, with ``spare_i02_g00`` and
+``spare_i02_g01``. On release 1.4's layout the same script writes the
+committed 1.4 patch. ``make eco-top ECO_PATCH=eco/top/trial.patch``
+routed four nets again (``_20626_``, ``eco_trial_inverted``,
+``eco_trial_restored``, ``spare_i02_lo``) with no violation and no
+antenna finding, and kept every cell in place.
+
+::
+
+    signoff run signoff/topo_top_trial.toml -D layout=build/top_trial --record --only size,placement,routing,power,slack,constrained,exceptions,frozen
+    PASS  frozen       3 of 3 items passed, 113 s
+    signoff run signoff/topo_top_trial.toml -D layout=build/top_trial --out build/signoff/top_trial_full -j 8
+    SIGNOFF PASS topo_top_trial: 32 passed; not applicable: antenna, rebuilt
+
+The trial configuration passes on release 1.5's top with the base layers,
+pins and outline of its release layout frozen, so the metal-only stage is
+proven on the base that ships. The figures of its first run were recorded
+with ``--record`` and the figure checks only; the whole run that followed
+passed the record check against them. Sign-off's worst slacks are those of
+the release (setup +67.1 ps at SS, hold +7.9 ps at FF).

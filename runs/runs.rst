@@ -383,6 +383,16 @@ give the causes and fixes.
      - 6
      - 0 (deck: 0)
      - both SIGNOFF PASS; tile byte for byte 1.4's; top 38,514 cells, 5,080.1 µm², pins and outline of 1.4
+   * - ``trial-1.5``
+     - 654c19e
+     - top
+     - trial metal-only ECO on release 1.5's top, trial configuration
+     - +67.1
+     - 0
+     - +7.9
+     -
+     - 0 (deck: 0)
+     - SIGNOFF PASS topo_top_trial, ``frozen`` passed, 4 nets rerouted
    * - ``release-1.5``
      - 654c19e
      - tile, top
