@@ -471,7 +471,9 @@ the metal-only route, which the count stopped before any patch.
        most 48 cycles in a row with a change, so a copy comes within 49
        cycles, still far inside the 512 ``ring_clk`` cycles of the time-out.
      - the model's self-test (longest run 48); ``top:snapshot_clear`` (main
-       resets on both sides of the copy)
+       resets on both sides of the copy), which also found that a main
+       reset ending before the request reaches ``clk`` does not cancel the
+       snapshot, as the specification now says
    * - R16
      - A main reset clears the sequence bit, which inverts a host's count of
        its toggles.

@@ -379,9 +379,12 @@ toggles.
   apart, so no input allowed here makes the counters change in more than 48
   cycles in a row. A copy cycle comes within 49 cycles of the request's
   arrival in ``clk``, far inside the time-out. A main reset
-  before the copy cycle marks the pending request as cancelled, so no copy
-  is made for it: nothing is cleared beyond what the reset clears, and the
-  master times out. A main reset after the copy cycle clears the counters,
+  that ends after the request has arrived in ``clk`` and before the copy
+  cycle marks the pending request as cancelled, so no copy is made for it:
+  nothing is cleared beyond what the reset clears, and the master times
+  out. A main reset that ends before the request arrives in ``clk`` does
+  not touch the snapshot, which copies the counts since the reset and ends
+  with done. A main reset after the copy cycle clears the counters,
   the snapshot registers, the sequence bit and the done level; if the done
   level had not yet crossed to ``ring_clk``, the master times out. After
   a time-out's withdrawal no copy can be made, since the request falls
@@ -586,7 +589,8 @@ A main reset alone:
   registers and the snapshot sequence bit;
 * cancels a pending apply request and flushes a tagged event. A commit in
   progress then ends with error and time-out. A snapshot in progress does
-  the same unless its copy was already made.
+  the same if its request had arrived in ``clk`` and its copy was not yet
+  made.
 
 A ring reset alone:
 
@@ -628,7 +632,9 @@ a ring reset before the copy                    no response; nothing copied or c
                                                 unchanged
 a ring reset after the copy                     no response; the copy made, the counters cleared, the
                                                 sequence bit toggled
-a main reset before or in the copy cycle        no copy; the snapshot ends with error and time-out
+a main reset ending before the request arrives  the copy of the counts since the reset, done
+a main reset after the request, before or in    no copy; the snapshot ends with error and time-out
+the copy cycle
 a main reset after the copy                     counters, snapshot registers and sequence bit zero; done
                                                 or error and time-out
 =============================================== ===========================================================

@@ -85,6 +85,10 @@ Known weaknesses:
   were reached, not how near to the copy cycle each trial fell, since the
   copy cycle is not seen at the ports;
 * a wrap between snapshots is covered by the model alone;
+* the interface specification said that any main reset before the copy
+  cycle cancels a snapshot; one that ends before the request reaches
+  ``clk`` does not, which the testbench found, and the text was corrected
+  after the release (a commit probably behaves the same, unchecked);
 * the top's pins are fixed to release 1.4's, so a new pin needs the pin
   file written again;
 * the weaknesses of 1.4 that the change did not touch remain: the bound's

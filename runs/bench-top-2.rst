@@ -162,4 +162,21 @@ Not covered
   covers it.
 * The copy cycle cannot be seen at the ports, so the ring reset sweep
   shows only that both sides were reached, not how near to the copy cycle
-  each trial fell.
+  each trial fell. A main reset in the copy cycle and one next to it look
+  the same at the ports.
+* The sweep windows follow the observed arrival of the request in ``clk``,
+  about four ``ring_clk`` cycles after the last byte, which the
+  specification does not give. A change of that latency fails the run
+  rather than passing it.
+* The sum of the intervals is checked for 17 registers after the traffic
+  and the main resets, and for 3 after the ring reset sweep. The others are
+  checked interval by interval. The scoreboard also admits a few extra
+  states, which loosens the check but cannot fail a correct design.
+* The main reset trials showed that a main reset ending before the request
+  reaches ``clk`` does not cancel the snapshot, which copies the counts
+  since the reset and ends with done. The interface specification said
+  that any main reset before the copy cycle cancels it, and was corrected
+  after the release. A commit probably behaves the same, which no run
+  checks.
+* The run's summary lines print their case as passed even after a check in
+  it has failed. The failed check still fails the run.
