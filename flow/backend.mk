@@ -47,7 +47,7 @@ CTS_VARIABLES := PORT_BUFFER CLOCK_RULE CTS_TREE_ARGS CTS_BUFFERS CTS_ROOT_BUFFE
 cts: repair
 	$(STAGE) $(BUILD_DIR)/stamps/cts --log $(BUILD_DIR)/logs/6_cts.log \
 	  --inputs $(BUILD_DIR)/5_placed.def $(BACKEND_INPUTS) flow/$(LEVEL)/cts.tcl $(CLOCK_TRUNK_SCRIPTS) \
-	  --variables $(CTS_VARIABLES) HOLD_CELLS \
+	  --variables $(CTS_VARIABLES) HOLD_CELLS HOLD_MISSED_ONLY \
 	  --outputs $(BUILD_DIR)/6_cts.def -- \
 	  $(PNR_RUN) flow/$(LEVEL)/cts.tcl
 
@@ -55,7 +55,7 @@ cts: repair
 groute: cts
 	$(STAGE) $(BUILD_DIR)/stamps/groute --log $(BUILD_DIR)/logs/7_groute.log \
 	  --inputs $(BUILD_DIR)/6_cts.def $(BACKEND_INPUTS) flow/common/groute.tcl \
-	  --variables CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN HOLD_CELLS \
+	  --variables CLOCK_ROUTING_LAYERS ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN SLEW_MARGIN CAP_MARGIN HOLD_CELLS HOLD_MISSED_ONLY CLOCK_REPAIR_SKEW \
 	  --outputs $(BUILD_DIR)/7_groute.def -- \
 	  $(PNR_RUN) flow/common/groute.tcl
 
@@ -70,15 +70,20 @@ route: groute
 # Repair on the routed database in rounds, each extracted as sign-off extracts it and timed on the crosstalk bound,
 # with the blocks inside timed by their views on the bound
 ECO_ROUNDS ?= 2
+# Rounds until one finds setup met and hold over its margin, with ECO_ROUNDS as the most
+ECO_UNTIL_CLEAN ?= 0
 ECO_MACRO_LIBS = $(subst _ss.lib,_bound_ss.lib,$(MACRO_LIBS))
 
 eco: route
 	$(STAGE) $(BUILD_DIR)/stamps/eco --log $(BUILD_DIR)/logs/9_eco.log \
 	  --inputs $(BUILD_DIR)/8_route.def $(BACKEND_INPUTS) $(ECO_MACRO_LIBS) $(subst _ss.lib,_ff.lib,$(ECO_MACRO_LIBS)) \
 	    flow/common/extract.tcl scripts/coupling_spef.py scripts/eco_rounds.py flow/common/eco.tcl flow/$(LEVEL)/eco.tcl \
-	  --variables ECO_ROUNDS ROUTED_SETUP_MARGIN ROUTED_HOLD_MARGIN FILL_CELLS HOLD_CELLS COUPLING_EARLY COUPLING_LATE \
+	  --variables ECO_ROUNDS ECO_UNTIL_CLEAN ECO_PROTECT_SETUP ECO_PROTECT_HOLD ROUTED_SETUP_MARGIN \
+	    ROUTED_HOLD_MARGIN ROUTED_HOLD_BEYOND HOLD_MISSED_ONLY ECO_INPUT_HOLD_MARGIN \
+	    FILL_CELLS HOLD_CELLS COUPLING_EARLY COUPLING_LATE \
 	  --outputs $(BUILD_DIR)/9_eco.def -- \
 	  env MACRO_LIBS="$(ECO_MACRO_LIBS)" $(PYTHON) scripts/eco_rounds.py --build $(BUILD_DIR) --rounds $(ECO_ROUNDS) \
+	    $(if $(filter 1,$(ECO_UNTIL_CLEAN)),--until-clean) \
 	    --early $(COUPLING_EARLY) --late $(COUPLING_LATE) --lefs "$(GDS_LEFS)" \
 	    --extract "$(EXTRACT_RUN) flow/common/extract.tcl" --repair "$(PNR_RUN) flow/$(LEVEL)/eco.tcl"
 

@@ -4,6 +4,7 @@
 import argparse
 import os
 import shlex
+import shutil
 import subprocess
 import sys
 
@@ -23,7 +24,10 @@ def main():
     parser.add_argument("--build", required=True, help="build folder of the level")
     parser.add_argument("--start", default="8_route", help="routed stage to start from")
     parser.add_argument("--finish", default="9_eco", help="stage that the last round saves")
-    parser.add_argument("--rounds", type=int, default=2)
+    parser.add_argument("--rounds", type=int, default=2,
+                        help="number of rounds, or with --until-clean the most rounds before the run fails")
+    parser.add_argument("--until-clean", action="store_true",
+                        help="run rounds until one finds nothing under the margins, and keep that round's stage")
     parser.add_argument("--early", type=float, required=True, help="coupling factor on early arrivals")
     parser.add_argument("--late", type=float, required=True, help="coupling factor on late arrivals")
     parser.add_argument("--lefs", required=True, help="technology, cell and block LEF files")
@@ -37,8 +41,12 @@ def main():
     if os.path.exists(report):
         os.remove(report)
     try:
+        clean = False
         for number in range(1, arguments.rounds + 1):
-            target = arguments.finish if number == arguments.rounds else f"{arguments.finish}_{number}"
+            if arguments.until_clean:
+                target = f"{arguments.finish}_{number}"
+            else:
+                target = arguments.finish if number == arguments.rounds else f"{arguments.finish}_{number}"
             base = os.path.join(arguments.build, source)
             environment = dict(os.environ, EXTRACT_LEFS=arguments.lefs, EXTRACT_DEF=base + ".def",
                                EXTRACT_SPEF=base + ".signoff.spef")
@@ -46,7 +54,8 @@ def main():
                 run(shlex.split(arguments.extract), environment, log)
             for side, factor in (("early", arguments.early), ("late", arguments.late)):
                 coupling_spef.scale(base + ".signoff.spef", f"{base}.{side}.spef", factor)
-            environment = dict(os.environ, ECO_FROM=source, ECO_TO=target, ECO_ROUND=str(number))
+            environment = dict(os.environ, ECO_FROM=source, ECO_TO=target, ECO_ROUND=str(number),
+                               ECO_UNTIL_CLEAN="1" if arguments.until_clean else "0")
             with open(os.path.join(arguments.build, "logs", f"{target}.repair.log"), "w") as log:
                 run(shlex.split(arguments.repair), environment, log)
             with open(os.path.join(arguments.build, "reports", f"{target}.round.rpt")) as file:
@@ -55,6 +64,16 @@ def main():
             with open(report, "a") as file:
                 file.write(f"round {number}, {source} to {target}\n{text}")
             source = target
+            if arguments.until_clean and "\nclean: " in "\n" + text:
+                clean = True
+                for suffix in (".def", ".odb"):
+                    shutil.copyfile(os.path.join(arguments.build, target + suffix),
+                                    os.path.join(arguments.build, arguments.finish + suffix))
+                print(f"eco rounds: round {number} found nothing under the margins; {target} is kept as "
+                      f"{arguments.finish}", flush=True)
+                break
+        if arguments.until_clean and not clean:
+            raise RuntimeError(f"no round of {arguments.rounds} found nothing under the margins")
     except (OSError, RuntimeError, ValueError) as error:
         print(f"eco rounds: FAIL: {error}", file=sys.stderr)
         return 1

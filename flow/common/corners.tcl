@@ -34,12 +34,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Repair hold with the kit's delay cells freed, which the don't-use list bars with the other fractional sizes.
 # They are barred again after it, because setup repair otherwise takes them as buffers on long wires, where
 # their weak drive meets the most coupling
-proc repair_hold {margin} {
+proc repair_hold {margin {beyond 0}} {
   set cells [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : ""}]
   if {$cells ne ""} {
     unset_dont_use $cells
   }
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}[hold_repair_options $beyond]
   if {$cells ne ""} {
     set_dont_use $cells
   }
@@ -47,6 +47,7 @@ proc repair_hold {margin} {
 
 source $::env(FLOW_DIR)/common/database.tcl
 source $::env(FLOW_DIR)/common/hold_classes.tcl
+source $::env(FLOW_DIR)/common/clock_units.tcl
 
 # Report timing of a stage at each corner, from the parasitics already loaded
 proc report_corners {name} {

@@ -14,6 +14,18 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 global_route -congestion_report_file $build_dir/reports/7_groute.congestion.rpt
 estimate_parasitics -global_routing
 report_corners 7_groute_first
+report_unit_clocks 7_groute_first
+
+# Even out the clock trees on the global routes, which lengthen some branches of the tree that the tree stage
+# balanced on placement estimates, where the level sets a skew for it
+if {[info exists ::env(CLOCK_REPAIR_SKEW)] && $::env(CLOCK_REPAIR_SKEW) ne ""} {
+  global_route -start_incremental
+  even_clock_trees $::env(CLOCK_REPAIR_SKEW)
+  global_route -end_incremental -congestion_report_file $build_dir/reports/7_groute.congestion.rpt
+  estimate_parasitics -global_routing
+  report_corners 7_groute_clock
+  report_unit_clocks 7_groute_clock
+}
 
 # Repair on routed estimates, then route what the repairs touched
 repair_limits
@@ -29,4 +41,5 @@ check_antennas -report_file $build_dir/reports/7_groute.antenna.rpt
 
 estimate_parasitics -global_routing
 report_corners 7_groute
+report_unit_clocks 7_groute
 save_stage 7_groute

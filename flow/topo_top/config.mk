@@ -68,16 +68,29 @@ export SCAN_AVOID_LAST = *first_stage*
 # Leave out the router's crosstalk cures, which no limit asks for and which buffered 3,400 nets over the tiles
 export ROUTER_NOISE_CURES = 0
 
-# Pad hold by 5 ps ahead of routing and repair what remains on the extracted wires after it, since sign-off asks
-# for no hold slack beyond the 8 ps of uncertainty, and a margin of 20 ps doubled the hold cells
-export HOLD_MARGIN = 5
+# Pad hold ahead of routing only where a path misses by more than 30 ps, and leave the rest to the routed rounds on
+# the crosstalk bound: in release 1.5 the tree stage and global route padded against their estimates 4,263 hold
+# cells that the routed top mostly did not need, and none of them was taken out again (runs/clock-2.rst)
+export HOLD_MARGIN = -30
 export ROUTED_HOLD_MARGIN = 5
+# Pad only the ends that miss the margin, since by default the repair also pads ends that meet it, which gave 4,201
+# hold cells for 166 ends that missed, against 170 (runs/clock-2.rst), and aim the routed repair 5 ps past its margin,
+# since a reroute moves a repaired end by a few ps either way
+export HOLD_MISSED_ONLY = 1
+export ROUTED_HOLD_BEYOND = 5
 
-# Five routed rounds: a round's timer sees the nets that its own repair made without wires, so a hold cell it puts
-# at a tile pin can leave a long net behind a delay cell, over the slew limit, and a round's rerouting can move the
-# wires of a long path on the crosstalk bound, which only the next round's extraction shows. Release 1.5's fourth
-# rerouting left a broadcast path at -79.4 ps on the bound, which the fifth round repaired
-export ECO_ROUNDS = 5
+# Routed rounds until one finds setup met and hold over its margin on the bound of sign-off's extraction, so that no
+# reroute follows the last repair, at most twelve. In each reroute the clock nets and the nets of every path within
+# 30 ps of setup or 10 ps of hold are routed first and give way last, because the router otherwise moves the wires
+# of untouched nets to make way (771 of them in release 1.5's fourth round), which moved long paths on the bound
+export ECO_ROUNDS = 12
+export ECO_UNTIL_CLEAN = 1
+export ECO_PROTECT_SETUP = 30
+export ECO_PROTECT_HOLD = 10
+# Time the functional inputs' hold in the routed rounds against a minimum input delay 15 ps under the budget's,
+# because the router's timer picks the port reference register over both corners at once and sign-off at each
+# corner alone, and on the bound at FF sign-off's pick came 10.8 ps earlier (runs/clock-2.rst)
+export ECO_INPUT_HOLD_MARGIN = 15
 
 # Free the kit's delay cells for hold repair, which give more delay a cell than the smallest buffer
 export HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*
@@ -85,6 +98,9 @@ export HOLD_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* 
 # Bound the top's clock skew at 12 ps, where at 25 ps the tree builder leaves registers of one unit up to 31 ps
 # apart, which the routed repair then pads with hold cells on the crosstalk bound
 export CTS_MAX_SKEW = 12
+# Even out the tree again on the first global routes, which in release 1.5 made the west strip's branch 14 ps slower
+# and the east strip's 12 ps faster than the tree stage's estimate, and spread u_input and u_broadcast to 52 and 54 ps
+export CLOCK_REPAIR_SKEW = 12
 
 # Clock tree: the tree builder's own (stock), or designed trunks to the tile pins and taps with pad buffers that
 # balance the trees below them (trunk), which runs/clock-1.rst measures and which release 1.3 does not take

@@ -149,6 +149,7 @@ estimate_parasitics -placement
 report_clock_skew -digits 1 > $build_dir/reports/6_cts.skew.rpt
 report_clock_latency -include_internal_latency -digits 1 > $build_dir/reports/6_cts.latency.rpt
 report_corners 6_cts_tree
+report_unit_clocks 6_cts_tree
 report_hold_classes 6_cts_tree FF $::env(HOLD_MARGIN)
 report_hold_classes 6_cts_tree_ss SS $::env(HOLD_MARGIN)
 

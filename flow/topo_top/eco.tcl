@@ -6,6 +6,11 @@ load_stage $::env(ECO_FROM)
 set ::clock_tree_built 1
 load_constraints
 
+# Pad the functional inputs against an earlier reference than this timer picks, as sign-off picks it at each corner
+set margin [expr {-$::env(ECO_INPUT_HOLD_MARGIN)}]
+set_input_delay {*}[at_mean_arrival clk] -min $margin [get_ports {obj_valid obj_data[*]}]
+set_input_delay {*}[at_mean_arrival ring_clk] -min $margin [get_ports {ring_cmd_valid ring_cmd_data[*]}]
+
 # Free the port buffers that the tree stage kept, so that hold repair can pad the nets that they drive; setup
 # repair here removes no buffers
 set kept {}
