@@ -38,34 +38,34 @@ topo_tile_trial,wire_length_um,141944
 topo_top,bench_event_interval_cycles,24
 topo_top,bench_latency_cycles,64
 topo_top,bench_latency_spread_cycles,0
-topo_top,cell_area_um2,5080.08
+topo_top,cell_area_um2,4611.76
 topo_top,core_area_um2,126004
 topo_top,die_area_um2,129264
 topo_top,excepted_endpoints,4636
 topo_top,exceptions,8
-topo_top,hold_slack_ns,0.007891
+topo_top,hold_slack_ns,0.009967
 topo_top,latency_difference_cycles,0
 topo_top,max_delays_ns,0.941
 topo_top,period_ns,0.941
-topo_top,power_mw,119.872
-topo_top,setup_slack_ns,0.067138
+topo_top,power_mw,119.49
+topo_top,setup_slack_ns,0.064069
 topo_top,synth_cells,20636
 topo_top,timed_endpoints,35466
-topo_top,wire_length_um,584501
+topo_top,wire_length_um,576928
 topo_top_trial,bench_event_interval_cycles,24
 topo_top_trial,bench_latency_cycles,64
 topo_top_trial,bench_latency_spread_cycles,0
-topo_top_trial,cell_area_um2,5080.08
+topo_top_trial,cell_area_um2,4611.76
 topo_top_trial,core_area_um2,126004
 topo_top_trial,die_area_um2,129264
 topo_top_trial,excepted_endpoints,4636
 topo_top_trial,exceptions,8
-topo_top_trial,hold_slack_ns,0.007891
+topo_top_trial,hold_slack_ns,0.009967
 topo_top_trial,latency_difference_cycles,0
 topo_top_trial,max_delays_ns,0.941
 topo_top_trial,period_ns,0.941
-topo_top_trial,power_mw,119.872
-topo_top_trial,setup_slack_ns,0.067138
+topo_top_trial,power_mw,119.49
+topo_top_trial,setup_slack_ns,0.064064
 topo_top_trial,synth_cells,20636
 topo_top_trial,timed_endpoints,35466
-topo_top_trial,wire_length_um,584521
+topo_top_trial,wire_length_um,576949
