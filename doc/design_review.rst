@@ -502,3 +502,100 @@ the metal-only route, which the count stopped before any patch.
      - The sequence bit is declared with the snapshot registers, with a
        reason that covers those reads.
      - sign-off ``crossings``
+
+Release 1.6 review
+------------------
+
+Release 1.6 is a second attempt at the top's clock and hold, planned from
+a trace of release 1.5's final top (``runs/clock-2.rst``). The route was
+reviewed by reading before work began, and the findings R20 to R24 were
+fixed in the order of work. W6 to W9 are the points that started it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W6
+     - The top carries 9,533 hold cells, a quarter of its routed cells,
+       against a goal of 5,000, and a change of one register moved 2,042 of
+       them.
+     - high
+     - The trace found that more than half were not needed at the final
+       layout: the tree stage and global route padded against estimates, and
+       every repair also padded ends that already met its margin. The top
+       now pads ahead of routing only misses over 30 ps, and every repair
+       pads only missed ends. 2,256 hold cells.
+     - ``runs/clock-2.rst``; ``make clock-report``
+   * - W7
+     - The top's registers see ``clk`` at 424.6 ps at SS, against the plan's
+       320 to 350 ps, and the clock takes 46% of the top's own power.
+     - medium
+     - Not met. The builder's H-tree turns back towards the port and pads
+       early branches. Every builder setting tried lengthened it, and the
+       designed trunks cost hold that the repair could not close. The mean
+       is 432.1 ps. The plan gives the distribution that should reach
+       330 to 350 ps.
+     - ``runs/clock-2.rst``, builds e1 to v2 and t1; the plan, "Clocks and
+       reset"
+   * - W8
+     - Port paths get no common-path credit, so the object inputs carry
+       2,331 hold cells and miss setup on the bound by 36.8 ps.
+     - high
+     - The object inputs carry 1,179 hold cells, and setup on the bound is
+       met by +11.8 ps in the top.
+     - ``make crosstalk``; ``runs/signoff-7.rst``
+   * - W9
+     - The first attempt (release 1.3) changed the tree, and its trunks
+       cost more hold than they saved.
+     - medium
+     - The second attempt changes the repair, which the trace showed to
+       set most of the cells, and evens out the tree on the global routes.
+     - ``runs/clock-2.rst``
+   * - R20
+     - The tile's minimum input delays allow a top driver to lead the tile's
+       registers by about 28 to 30 ps at FF, and a faster top could make the
+       copy registers lead them by about 50 ps.
+     - high
+     - At FF the copy registers of each group arrive 4.3 to 12.2 ps after
+       their tiles' registers, and broadcast into the tiles takes 24 hold
+       cells (497 in release 1.5). The flat timing of the tile inputs is
+       met on the nominal wires and on the bound.
+     - ``runs/clock-2.rst``; ``flat.tile_inputs.rpt``; ``make
+       crosstalk-flat``
+   * - R21
+     - The port budgets count from the mean arrival, so moving it moves the
+       interface of a chip balanced to the previous release.
+     - high
+     - The integration guide gives the move at SS, TT and FF for both
+       clocks as an interface change (``clk`` +7.5, +3.3 and +1.2 ps).
+     - the integration guide, "Interface change in release 1.6"
+   * - R22
+     - The skew goal works against the insertion goal, and named no
+       measure or corner.
+     - medium
+     - One measure (``make clock-report``, late arrival without the
+       derates, SS and FF) for every goal, and the outcome goals first. The
+       mean gave way by 82.1 ps, and ``u_result`` and ``u_counters`` miss
+       12 ps of skew (31.6 and 20.9 ps at SS).
+     - ``runs/clock-2.rst``, "Which means gave way"
+   * - R23
+     - The bound is only the nominal figure before the detailed route, so
+       a tree judged earlier can fail it by 100 ps and more.
+     - medium
+     - Trees were judged at global route on the calibrated mean and skew,
+       and the bound and the hold cells at the first detailed route and on
+       the final layout.
+     - ``runs/clock-2.rst``, "Builds"
+   * - R24
+     - A hold goal equal to the routed repair's margin, with a reroute
+       after the last repair, can end under the goal.
+     - medium
+     - The rounds go on until one finds setup met and hold over its margin,
+       which then changes nothing, and the repair aims 5 ps past the
+       margin. Hold on the bound at FF is +5.1 ps in the top.
+     - ``reports/9_eco.changes.rpt``; ``make crosstalk``

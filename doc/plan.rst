@@ -197,11 +197,64 @@ The tree builder spends skew on setup paths up to its skew limit. At the
 release 1.2 limit of 25 ps it left the result unit's registers 31 ps apart
 at SS, and the routed repair padded the paths between them, and those
 from the input registers into the broadcast registers, with hold cells on
-the crosstalk bound. Release 1.3 sets the top's limit to 12 ps
-(``CTS_MAX_SKEW``); any limit from 8 to 16 ps gives the same tree
-(``runs/clock-1.rst``, run C). The tighter tree arrives later, at 443.6
-against 402.7 ps at SS, since the builder now delays the early branches to
-the latest instead of leaving them early. The tile keeps 25 ps.
+the crosstalk bound. From release 1.3 the top's limit is 12 ps
+(``CTS_MAX_SKEW``); any limit from 8 to 25 ps gives the same tree
+(``runs/clock-1.rst``, run C, and ``runs/clock-2.rst``). The tighter tree
+arrives later, since the builder delays the early branches to the latest
+instead of leaving them early. The tile keeps 25 ps.
+
+The builder's tree is an H-tree over the whole die. From the port on the
+west edge its first node lies 80 µm into the die, and the branches to the
+west strip turn back towards the port. It reaches each of the 31 clock gates
+through nine to eleven buffers, four to six of which drive one or two loads
+of a few fF, and each gate's registers through three or four more
+(``runs/clock-2.rst``, "Where the insertion goes"). A gate sits at one end
+of its registers: the rate counters' gate stands at the north end of the
+east strip and its tree spans the strip. The builder balances these
+branches on its own wire estimate. The first global route then made the
+west strip's branch 14 ps slower and the east strip's 12 ps faster, which
+spread ``u_input`` and ``u_broadcast`` to 36 and 40 ps on the routed top
+of release 1.5. From release 1.6 the global route stage evens out the tree
+again on its routes (``CLOCK_REPAIR_SKEW``), ahead of its repair, and the
+routed top's units come within 16 to 32 ps:
+
+==================== ======================= ======================= =======================
+Group                SS, mean and skew (ps)  FF, mean and skew (ps)  Registers or pins
+==================== ======================= ======================= =======================
+``u_input``          435.0, 15.5             262.6, 17.0             612
+``u_broadcast``      431.7, 16.3             260.6, 11.8             1,040
+``u_result``         435.1, 31.6             259.4, 22.8             1,992
+``u_counters``       428.7, 20.9             258.6, 10.9             2,117
+all registers        432.1, 32.2             259.7, 22.8             5,825
+tile clock pins      278.0, 16.6             169.4, 16.4             16
+``ring_clk``         492.1, 23.7             301.4, 14.4             880
+``ring_clk`` tiles   367.7, 18.8             225.3, 9.1              16
+==================== ======================= ======================= =======================
+
+The figures are those of release 1.6 (``make clock-report``, late arrival
+without the derates). The tile pins keep pace with the top's registers: at
+FF each broadcast group's copy registers arrive 4 to 12 ps after its four
+tiles' registers, so the tiles' minimum input delays, which allow a lead of
+about 28 ps, are not used. The ring master's registers likewise arrive
+11 ps after the tiles' ring registers.
+
+The least insertion of 320 to 350 ps needs a distribution whose branches
+are equal by construction, so that no branch needs pad buffers: repeaters
+of ``BUFx24`` and ``BUFx16f`` on M6 and M7 from the port to one node for
+each band of two tile rows in each strip and in the column channel, the
+clock gates copied for each band, and the builder's trees behind them.
+Every tile pin and every band's registers would then share the path up to
+their band's node. This was not built in release 1.6, whose attempt went
+to the hold cells (below), and the mean arrival there is 432.1 ps at SS.
+
+The hold cells follow more from the repair than from the tree. Release 1.5
+padded 4,264 hold cells at the tree stage and global route against their
+estimates, and each repair, by default, also padded ends that already met
+its margin. More than half of its 9,533 hold cells were not needed at the
+final layout. From release 1.6 the top pads ahead of routing only misses
+over 30 ps (``HOLD_MARGIN`` −30), every repair pads only the ends that miss
+its margin (``HOLD_MISSED_ONLY``), and the routed rounds aim 5 ps past it.
+Release 1.6's top carries 2,256 hold cells.
 
 Sinks share the tree as the builder joins them. Registers behind one gate
 share the path up to the gate and its own tree's upper levels, so paths
@@ -631,21 +684,38 @@ and its setup repair removes no buffers. The kit's delay cells are free for
 hold repair alone, because setup repair otherwise takes them as buffers on
 long wires.
 
-Hold on the bound is met everywhere. Setup on the bound is met in the tile
-and flat, and missed in the top by a few picoseconds on three object inputs
-(``obj_data`` into ``u_input``; the README gives the figure). Their
-reference register is taken on the late copy and the capture register on
-the early one, which moves the clocks alone by about 68 ps. The other
-limit is the broadcast wires from the west registers to the groups' copy
-registers. They run up to 250 µm beside each other, two thirds of their
-capacitance is coupling, and the bound adds about 200 ps to such a path at
-SS. Doubling their spacing (``runs/crosstalk-1.rst``, run F) took the top's
-setup on the bound ahead of the routed repair from −292 to −71 ps, but the
-second routed round then padded hold behind the ports with hundreds of
-delay cells and the detailed route did not converge. Closing the last
-picoseconds needs that rule with a routed hold repair that stops when a
-path cannot gain, or the ports' reference taken on the nominal wires; both
-cost a top rebuild and were not done for release 1.2.
+A reroute loads the standing wires and moves them to make way for the new
+ones, and in release 1.5 it moved 133 to 771 untouched nets a round, which
+took setup on the bound from the repair's +2 ps to −79 ps in one round.
+From release 1.6 the top's rounds run the repair in one incremental session
+of the global router, and route first the clock nets and the nets of every
+path within 30 ps of setup or 10 ps of hold, which then give way last. The
+top's rounds go on until one finds setup met and hold over its 5 ps margin
+on the bound, at most twelve, and that round changes nothing, so no reroute
+follows the last repair. The hold repair aims 5 ps past the margin, since a
+reroute moves a repaired end by a few ps. Release 1.6's top needed three
+rounds, the third of them clean.
+
+The router's timer picks the ports' reference register over both corners at
+once, and sign-off at each corner alone, and on the bound the two picks
+differ. In release 1.6's trial build sign-off's pick at FF arrived 10.8 ps
+earlier on the early copy, so the object inputs missed hold on the bound by
+3.7 ps although the rounds saw them met. The top's rounds therefore pad the
+functional inputs against a minimum input delay 15 ps under the budget's
+(``ECO_INPUT_HOLD_MARGIN``), in the flow alone. The outputs need no such
+allowance, because the router's timer takes their reference late, which is
+the stricter reading.
+
+Hold on the bound is met everywhere, and at FF the top keeps +5.1 ps.
+Setup on the bound is met in the tile (+5.1 ps) and in the top (+11.8 ps
+at SS). The paths nearest to it are ``obj_valid`` into the input unit's
+clock gate and the trigger counts inside the result unit. The broadcast
+wires from the west registers to the groups' copy registers run up to
+250 µm beside each other, and two thirds of their capacitance is coupling,
+so the bound adds about 100 ps to such a path at SS. Release 1.2 to 1.5
+missed setup on the bound in the top by 3 to 37 ps, on the object inputs,
+whose hold cells made the data path long at SS. Release 1.6's object inputs
+carry half as many.
 
 The top's routed repair also repairs slew and load after hold, since hold
 cells can leave a long net behind a small driver (two pins 3 ps over the
