@@ -102,11 +102,11 @@ view.
 Block     ``DESIGN.v``     Physical cells  ``DESIGN_physical.v``
 ========= ================ =============== ======================
 topo_tile 18,550           19,728          38,278
-topo_top  38,530           149,919         188,449
+topo_top  31,314           151,694         183,008
 ========= ================ =============== ======================
 
 The cells of ``DESIGN_physical.v`` are the components of the final DEF
-(run ``signoff-6``). The top's counts include its 16 tiles.
+(run ``signoff-7``). The top's counts include its 16 tiles.
 
 Parasitics
 ----------
@@ -142,15 +142,15 @@ analysis, exceptions, drivers and loads as the project's. Every
 ``at_mean_arrival`` call is resolved to a fixed reference pin, so each port delay counts from
 that register's clock arrival, which your timer computes at every corner.
 The pin is chosen once for SS, TT and FF together, and its arrival is
-within 0.5 ps of the mean at each (run ``signoff-6``):
+within 0.5 ps of the mean at each (run ``signoff-7``):
 
 ========= ========== ====================================================== ======= ======= =======
 Block     Clock      Reference pin                                          SS (ps) TT (ps) FF (ps)
 ========= ========== ====================================================== ======= ======= =======
 topo_tile clk        ``u_pair_engine.stage_slot[38]$_SDFF_PP0_/CLK``        +0.1    +0.1    0.0
 topo_tile ring_clk   ``u_ring_node.g_window[1].low[21]$_DFF_P_/CLK``        +0.1    −0.1    −0.2
-topo_top  clk        ``u_result.mask_active[14]$_SDFF_PP0_/CLK``            −0.5    −0.2    −0.3
-topo_top  ring_clk   ``u_ring_master.return_data[4]$_DFFE_PP_/CLK``         +0.1    −0.1    0.0
+topo_top  clk        ``u_result.readout[180]$_SDFF_PP0_/CLK``               +0.2    +0.4    +0.4
+topo_top  ring_clk   ``u_ring_master.snapshot_request$_DFFE_PP_/CLK``       +0.4    −0.2    −0.4
 ========= ========== ====================================================== ======= ======= =======
 
 The other differences from the project's SDC are of form only:
@@ -163,6 +163,20 @@ The other differences from the project's SDC are of form only:
   ``BUFx2_ASAP7_75t_R`` from the corner that it has loaded.
 * The derates are written without ``-cell_delay`` and ``-net_delay``,
   which in SDC means both.
+
+Sign-off chooses the reference pin again in each corner's own session,
+so it can name another register than the hand-off SDC, whose midway arrival
+is as near the mean but whose late or early arrival differs by the length
+of its clock path. A port path's slack in your timer can therefore differ
+from sign-off's by that much. In release 1.5 the hand-off SDC named
+``u_result.mask_active[14]`` and sign-off at SS ``u_result.count[200]``,
+whose late arrivals with the derates lie 1.7 ps apart (443.9 and 445.6 ps),
+so the object inputs' setup slack at SS read 68.9 ps against sign-off's
+67.1 ps. In release 1.6 the two picks give the same slack at SS and FF
+and differ by 0.3 ps at TT. The hand-off keeps one SDC for each mode,
+because a timer of all corners reads one, and the budgets are defined
+against the mean, which the hand-off pin meets within 0.5 ps at every
+corner.
 
 The reference pins lie inside the block, so the SDC serves timing of the
 block's netlist with its SPEF, alone or inside your design. A timer that
@@ -197,13 +211,13 @@ and you must do the same to time shift mode in an OpenSTA-based timer.
 Results
 -------
 
-On the layouts of run ``signoff-6`` (commit 654c19e, release 1.5), written
+On the layouts of run ``signoff-7`` (commit ad36f29, release 1.6), written
 by ``make handoff`` in a checkout of the same commit on the clean run's
 build, beside the top's release run, the read-back passed in all 12
-sessions and ``MANIFEST`` names commit 654c19e. The tile's slack equals
-sign-off's within 0.5 ps in every session, and the top's within 1.8 ps
-(func at SS, +68.9 against +67.1 ps), which was not traced. The flow's
-final reports come from the router's own timer on its own extraction.
+sessions and ``MANIFEST`` names commit ad36f29. The tile's slack equals
+sign-off's within 0.5 ps in every session, and the top's within 0.3 ps. The
+flow's final reports come from the router's own timer on its own
+extraction.
 
 ========= ====== ====== ===================== ===================== =====================
 Block     Mode   Corner Read-back setup, hold Sign-off setup, hold  Flow final setup, hold
@@ -215,23 +229,23 @@ topo_tile func   FF     +221.3, +11.0         +220.8, +11.0         +220.3, +11.
 topo_tile shift  SS     +358.4, +29.3         +358.4, +29.3
 topo_tile shift  TT     +558.1, +19.4         +558.1, +19.4
 topo_tile shift  FF     +670.5, +11.0         +670.5, +11.0
-topo_top  func   SS     +68.9, +23.8          +67.1, +23.8          +62.0, +23.9
-topo_top  func   TT     +229.5, +14.1         +228.4, +14.1
-topo_top  func   FF     +298.5, +7.9          +299.5, +7.9          +271.6, +8.0
-topo_top  shift  SS     +192.0, +23.8         +192.0, +23.8
-topo_top  shift  TT     +420.8, +14.1         +420.8, +14.1
-topo_top  shift  FF     +544.9, +7.9          +544.9, +7.9
+topo_top  func   SS     +64.1, +33.8          +64.1, +33.8          +60.7, +34.7
+topo_top  func   TT     +229.8, +19.2         +229.5, +19.2
+topo_top  func   FF     +299.9, +10.0         +299.9, +10.0         +285.1, +10.0
+topo_top  shift  SS     +218.8, +33.8         +218.8, +33.8
+topo_top  shift  TT     +433.8, +19.2         +433.8, +19.2
+topo_top  shift  FF     +548.6, +10.0         +548.6, +10.0
 ========= ====== ====== ===================== ===================== =====================
 
 No TNS is negative in any session. The sign-off figures are those of the
-sign-off reports of run ``signoff-6``, and the flow's are
-``BUILD/reports/final.summary.rpt``. The tables of releases 1.0, 1.1, 1.3
-and 1.4 are in this file's history at commits fd84308, c65932c, 4a5f6bc and
-9c77f79.
+sign-off reports of run ``signoff-7``, and the flow's are
+``BUILD/reports/final.summary.rpt``. The tables of releases 1.0, 1.1, 1.3,
+1.4 and 1.5 are in this file's history at commits fd84308, c65932c,
+4a5f6bc, 9c77f79 and 5bf1931.
 
-The tile's hand-off files are release 1.4's. Against the hand-off of
-release 1.4 (``MANIFEST`` of commit c5bb379), its abstract, netlists,
-timing views, constraints, spare list and reports have the same
+The tile's hand-off files are release 1.5's, and so 1.4's. Against the
+hand-off of release 1.5 (``MANIFEST`` of commit 654c19e), its abstract,
+netlists, timing views, constraints, spare list and reports have the same
 ``sha256sum``, its SPEF differs in the date line alone, and its GDS holds
 the same cells and shapes (KLayout's ``LayoutDiff``) with new date stamps.
 The top's abstract is also unchanged, since its pins and outline are 1.4's.

@@ -13,12 +13,15 @@ specification
 behaviour, and this guide gives what you need to place, power, clock and
 test the block.
 
-Layout figures come from ``signoff-6``, the run from a clean checkout that
-rebuilt and checked both levels for release 1.5 (``runs/signoff-6.rst``).
-Release 1.5 keeps the outlines, pins, port budgets and view names of
-release 1.4 and the tile as 1.4 made it. It changes the top's snapshot, so
-that a snapshot clears the counters it copies ("Reading rates" below), and
-the top's netlist, parasitics, clock tree and GDS with it. Release 1.4
+Layout figures come from ``signoff-7``, the run from a clean checkout that
+rebuilt and checked both levels for release 1.6 (``runs/signoff-7.rst``).
+Release 1.6 keeps the function, outlines, pins, port budgets and view names
+of release 1.5 and the tile as 1.4 made it. It lays out the top again with
+fewer hold cells, which moves the mean clock arrival that the port budgets
+count from ("Interface change in release 1.6" below). Release 1.5 changed
+the top's snapshot, so that a snapshot clears the counters it copies
+("Reading rates" below), and the top's netlist, parasitics, clock tree and
+GDS with it. Release 1.4
 added spare cells to both levels for metal-only ECOs ("Metal-only ECO"
 below).
 
@@ -181,10 +184,10 @@ in the tiles, because the drops of the two levels add. The drop of the
 chip up to the bumps is outside this budget.
 
 ====== ============================== =============================== ======================
-Rail   Top (``signoff-6``, limit 2%)  Tile (``signoff-6``, limit 1%)  Sum (limit 3%)
+Rail   Top (``signoff-7``, limit 2%)  Tile (``signoff-7``, limit 1%)  Sum (limit 3%)
 ====== ============================== =============================== ======================
-VDD    0.83% (5.83 mV)                0.40% (2.77 mV)                 1.23%
-VSS    0.82% (5.71 mV)                0.33% (2.33 mV)                 1.15%
+VDD    0.83% (5.82 mV)                0.40% (2.77 mV)                 1.23%
+VSS    0.67% (4.67 mV)                0.33% (2.33 mV)                 1.00%
 ====== ============================== =============================== ======================
 
 Clocks
@@ -211,35 +214,68 @@ Both modes carry 28 ps of setup and 8 ps of hold uncertainty and 5%
 early and late derates on cells and nets.
 
 The clock trees of the top are built from its ``clk`` and ``ring_clk``
-pins by the tree builder, with a skew limit of 12 ps, and balanced against
-the tiles' insertion delay from their timing views. The table gives the
-insertion delay from each clock pin on the released layouts (run
-``signoff-6``, release 1.5), as ``make clock-report`` measures it on
-sign-off's extraction: the late arrival of the rising edge at the top's own
-registers and at the tile clock pins, without the derates. The tile pins
-add the tile's own insertion (134 to 156 ps at SS, 81 to 95 ps at FF for
-``clk``), so the tiles' registers arrive with the top's.
+pins by the tree builder, with a skew limit of 12 ps, balanced against the
+tiles' insertion delay from their timing views, and evened out again on the
+first global routes. The table gives the insertion delay from each clock
+pin on the released layouts (run ``signoff-7``, release 1.6), as
+``make clock-report`` measures it on sign-off's extraction: the late
+arrival of the rising edge at the top's own registers and at the tile clock
+pins, without the derates. The tile pins add the tile's own insertion (136
+to 158 ps at SS, 82 to 96 ps at FF for ``clk``), so the tiles' registers
+arrive with the top's.
 
 ========== ======= ============= ==================== ======= =====================
 Clock      Corner  Mean (ps)     Earliest to latest   Skew    Tile pins, earliest
                                  register (ps)        (ps)    to latest (ps)
 ========== ======= ============= ==================== ======= =====================
-clk        SS      424.6         407.7 to 457.1       49.3    258.9 to 301.3
-clk        TT      318.6         304.6 to 342.1       37.5    196.0 to 229.0
-clk        FF      258.5         245.9 to 280.2       34.3    160.3 to 188.2
-ring_clk   SS      494.8         481.8 to 501.0       19.1    362.1 to 374.6
-ring_clk   TT      374.0         363.0 to 378.4       15.4    275.8 to 281.9
-ring_clk   FF      305.3         295.1 to 309.1       14.0    225.5 to 232.4
+clk        SS      432.1         415.0 to 447.2       32.2    268.8 to 285.4
+clk        TT      321.9         307.7 to 333.1       25.4    201.9 to 217.4
+clk        FF      259.7         246.2 to 269.0       22.8    162.2 to 178.6
+ring_clk   SS      492.1         485.0 to 508.7       23.7    357.8 to 376.5
+ring_clk   TT      370.5         362.6 to 380.4       17.8    270.2 to 282.9
+ring_clk   FF      301.4         292.3 to 306.7       14.4    220.5 to 229.5
 ========== ======= ============= ==================== ======= =====================
 
 Sign-off's own mean arrival, which the port budgets count from, is taken
 midway between the early and late arrivals with the derates, on the same
 layout. Inside the tile the mean arrival of ``clk`` is 160.4 ps at SS,
-118.7 ps at TT and 95.8 ps at FF, and its skew 12.0 ps at SS. Release
-1.5's ``clk`` arrives 58.5 ps earlier than release 1.4's at SS (483.1 ps)
-and its ``ring_clk`` 36.9 ps later (457.9 ps), because the tree builder
-made new trees for the revised netlist (``runs/signoff-6.rst``). The
-tiles' views carry the difference.
+118.7 ps at TT and 95.8 ps at FF, and its skew 12.0 ps at SS.
+
+Interface change in release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 rebuilt the top's clock trees, so the mean arrival that every
+port budget counts from has moved. A chip whose deserializers, far
+neighbours and host ring were balanced to release 1.5 must move their
+clocks by the same amount to keep the budgets of the table below:
+
+========== ======= ================ ================ ===========
+Clock      Corner  Release 1.5 (ps) Release 1.6 (ps) Move (ps)
+========== ======= ================ ================ ===========
+clk        SS      424.6            432.1            +7.5
+clk        TT      318.6            321.9            +3.3
+clk        FF      258.5            259.7            +1.2
+ring_clk   SS      494.8            492.1            −2.7
+ring_clk   TT      374.0            370.5            −3.5
+ring_clk   FF      305.3            301.4            −3.9
+========== ======= ================ ================ ===========
+
+The table gives the late arrival without the derates, the measure of the
+table above. Sign-off's own mean, midway between the early and late
+arrivals with the derates, moved alike: for ``clk`` from 415.7, 312.4 and
+254.0 ps to 422.9, 315.7 and 255.2 ps at SS, TT and FF (+7.2, +3.3 and
++1.2 ps), and for ``ring_clk`` from 485.4, 367.4 and 300.3 ps to 482.8,
+364.0 and 296.6 ps (−2.6, −3.4 and −3.7 ps), as the hand-off constraints'
+writer reports them (``doc/handoff.rst``).
+
+With a tree still balanced to release 1.5, ``clk`` reaches the top's
+registers 7.5 ps later at SS than your registers that talk to it. The
+object inputs then gain 7.5 ps of setup and lose 1.2 ps of hold at FF, and
+the decision and readout outputs change 1.2 ps later at FF and leave your
+capture registers 7.5 ps less at SS. ``ring_clk`` moves the other way by 3
+to 4 ps, which its 5 ns budgets absorb. Delay your ``clk`` branch to the
+deserializers and far neighbours by the move at your corner, or check the
+budgets with the release 1.6 constraints and views.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -436,7 +472,7 @@ its domain to ``scan_out[j]``. The reset synchronizers are the only
 registers outside the chains.
 
 The lengths were traced on the routed netlists and shifted through each
-chain by ``make own-checks`` (``signoff-6``, with the spare flops):
+chain by ``make own-checks`` (``signoff-7``, with the spare flops):
 
 ========== ========== ============ ================== =================
 Chains     Clock      Tile flops   Flops of the top   Top chain length
@@ -468,18 +504,19 @@ Sign-off grounds the coupling capacitance. Each release since 1.2 is also
 timed on a worst-case bound of it, with the coupling of sign-off's
 extraction times 0 on early arrivals and times 2 on late ones
 (``make crosstalk``, and the plan, "Crosstalk bound"). On the layouts of
-run ``signoff-6``:
+run ``signoff-7``:
 
 =========== ================ ================ ============================
 Level       Setup at SS      Hold, worst      Through the tile inputs
 =========== ================ ================ ============================
 tile        +5.1 ps          +10.2 ps
-top         −36.8 ps         +2.0 ps
-flat        −2.1 ps          +7.4 ps          +16.2 ps or more, hold
+top         +11.8 ps         +5.1 ps
+flat        +4.8 ps          +5.1 ps          +5.2 ps or more, hold
 =========== ================ ================ ============================
 
-The top's setup on the bound misses by 36.8 ps (TNS −2,075.7 ps) on the
-object inputs, and flat by 2.1 ps. Every clock net of
+Setup on the bound is met at every level and flat from release 1.6, which
+pads the object inputs with half as many hold cells as release 1.5 did.
+Every clock net of
 both levels is routed with double spacing. The coupling between the top's
 wires and the tiles' own wires is not in these numbers, because each
 level's extraction sees the other as an obstruction, and neither is

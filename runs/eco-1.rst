@@ -139,3 +139,25 @@ proven on the base that ships. The figures of its first run were recorded
 with ``--record`` and the figure checks only; the whole run that followed
 passed the record check against them. Sign-off's worst slacks are those of
 the release (setup +67.1 ps at SS, hold +7.9 ps at FF).
+
+Release 1.6
+-----------
+
+The top's trial was made again on release 1.6's top. The placement did not
+change, so ``scripts/trial_patch.py`` wrote the committed patch again
+(``u_result.factor_active[269]`` at (244.350, 280.800) µm, island 02,
+10.7 µm). ``make eco-top ECO_PATCH=eco/top/trial.patch`` routed the same
+four nets again with no violation and no antenna finding.
+
+::
+
+    signoff run signoff/topo_top_trial.toml -D layout=build/top_trial --record --only size,placement,routing,power,slack,constrained,exceptions,frozen
+    PASS  frozen       3 of 3 items passed, 76 s
+    signoff run signoff/topo_top_trial.toml -D layout=build/top_trial --out build/signoff/top_trial_full -j 6
+    PASS  frozen       3 of 3 items passed, 81 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS topo_top_trial: 32 passed; not applicable: antenna, rebuilt
+
+The trial configuration passes on release 1.6's top with the base layers,
+pins and outline of its release layout frozen. Sign-off's worst slacks are
+those of the release (setup +64.1 ps at SS, hold +10.0 ps at FF).
