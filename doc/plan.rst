@@ -707,8 +707,8 @@ allowance, because the router's timer takes their reference late, which is
 the stricter reading.
 
 Hold on the bound is met everywhere, and at FF the top keeps +5.1 ps.
-Setup on the bound is met in the tile (+5.1 ps) and in the top (+11.8 ps
-at SS). The paths nearest to it are ``obj_valid`` into the input unit's
+Setup on the bound is met in the tile (+5.1 ps), in the top (+11.8 ps at
+SS) and flat (+4.8 ps). The paths nearest to it are ``obj_valid`` into the input unit's
 clock gate and the trigger counts inside the result unit. The broadcast
 wires from the west registers to the groups' copy registers run up to
 250 µm beside each other, and two thirds of their capacitance is coupling,

@@ -253,7 +253,7 @@ Pad before routing only gross misses         the 4,264 cells of the tree stage a
                                              rounds then need: about 2,000, most in
                                              outputs, results out of tiles, ``u_result``
 Pad only ends that miss, in every repair     the surplus of the routed rounds: up to     yes
-                                             3,000 (classes with 49 to 100% not needed)
+(found by a repair trial during the builds)  3,000 (classes with 49 to 100% not needed)
 Take out cells that the final stage no       up to 5,000 (the surplus table)             tried
 longer needs, in a round of its own
 Even out the tree on the global routes       ``u_input`` and ``u_broadcast`` skew from   yes

@@ -403,6 +403,86 @@ give the causes and fixes.
      -
      - 0 (deck: 0)
      - both SIGNOFF PASS, release
+   * - ``clock-2`` h1
+     - 5bf1931
+     - top
+     - final, hold padded ahead of routing only for misses over 30 ps
+     - bound −84.1
+     -
+     - bound +12.0
+     -
+     - 0
+     - 7,220 hold cells; the default routed repair padded most back
+   * - ``clock-2`` h2 to h6
+     - 5bf1931
+     - top
+     - routed rounds with near paths routed first and a clean round
+     - bound +0.8 to +20.4 (flow)
+     -
+     - bound −10.1 to +9.4 (flow)
+     -
+     - 0
+     - no clean round, or cycling at 3 ps; hold cells taken out came back
+   * - ``clock-2`` t1
+     - 5bf1931
+     - top
+     - designed trunks with the new repair, 12 rounds
+     - bound −54.6 (flow)
+     -
+     - bound −14.5 (flow)
+     -
+     -
+     - 49,961 logic cells, 18,089 hold cells; stopped
+   * - ``clock-2`` h8
+     - 5bf1931
+     - top
+     - final, repair of missed ends only
+     - bound +30.8
+     - 0
+     - bound −3.7
+     -
+     - 0
+     - 2,284 hold cells; object inputs short on sign-off's reference
+   * - ``clock-2`` h9
+     - 596f758
+     - top
+     - final, inputs padded against a reference 15 ps earlier
+     - +64.1; bound +11.8
+     - 0
+     - +10.0; bound +5.1
+     -
+     - 0
+     - 2,256 hold cells; taken for release 1.6
+   * - ``signoff-7``
+     - ad36f29
+     - tile, top
+     - clean checkout to sign-off, crosstalk bound and own checks
+     - tile +61.7, top +64.1; bound tile +5.1, top +11.8, flat +4.8
+     - 0
+     - tile +11.0, top +10.0 (sign-off); bound tile +10.2, top +5.1, flat +5.1
+     -
+     - 0 (deck: 0)
+     - both SIGNOFF PASS, exit 0 in 47 min 44 s; tile byte for byte 1.5's; top 31,298 cells, 2,256 hold cells, 4,611.8 µm²
+   * - ``trial-1.6``
+     - ad36f29
+     - top
+     - trial metal-only ECO on release 1.6's top, trial configuration
+     - +64.1
+     - 0
+     - +10.0
+     -
+     - 0 (deck: 0)
+     - SIGNOFF PASS topo_top_trial, ``frozen`` passed, 4 nets rerouted
+   * - ``release-1.6``
+     - ad36f29
+     - tile, top
+     - ``--release`` on ``signoff-7``'s layouts
+     - tile +61.7, top +64.1
+     - 0
+     - tile +11.0, top +10.0
+     -
+     - 0 (deck: 0)
+     - both SIGNOFF PASS, release
 
 Records
 -------
@@ -444,3 +524,9 @@ Records
   release 1.5, its faults and its runs on release 1.4's RTL.
 * ``runs/signoff-6.rst``: the clean-checkout sign-off of release 1.5, its
   figures against release 1.4 and the causes of those that moved.
+* ``runs/clock-2.rst``: release 1.5's clock insertion traced stage by stage,
+  why its units spread, its hold cells by the stage that added them and
+  those its layout no longer needed, the routed rounds' reroutes, and the
+  builds of release 1.6.
+* ``runs/signoff-7.rst``: the clean-checkout sign-off of release 1.6, its
+  figures against release 1.5 and the release runs.
