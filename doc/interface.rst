@@ -378,9 +378,11 @@ toggles.
   trigger 63 cycles after it, and accepted events are at least 24 cycles
   apart, so no input allowed here makes the counters change in more than 48
   cycles in a row. A copy cycle comes within 49 cycles of the request's
-  arrival in ``clk``, far inside the time-out. A main reset
-  that ends after the request has arrived in ``clk`` and before the copy
-  cycle marks the pending request as cancelled, so no copy is made for it:
+  arrival in ``clk`` ("Arrival of a request in ``clk``"), far inside the
+  time-out. A main reset that ends after the request has arrived in
+  ``clk`` and before the copy cycle marks the pending request as cancelled
+  (from release 1.7 stated exactly: the request is high at the edge of the
+  reset's cycle 2, as for a commit), so no copy is made for it:
   nothing is cleared beyond what the reset clears, and the master times
   out. A main reset that ends before the request arrives in ``clk`` does
   not touch the snapshot, which copies the counts since the reset and ends
@@ -531,12 +533,93 @@ side reports that no request and no tagged event remains, and then answers
 with error and time-out. The new configuration may or may not have taken
 effect, and the host must commit again.
 
+From release 1.7 the time-out's timing is stated. Counting ``ring_clk``
+edges from edge *R*, the edge that samples the command's last byte, the
+master withdraws the request at edge *R* + 516, 512 cycles after it raised
+it. When the ``clk`` side is clear by then, which it is unless a tagged
+event is still in flight, the time-out response's first byte is in
+``ring_clk`` cycle *R* + 522.
+
 A snapshot (op 0x05) works the same way with its own request and
 acknowledge: the master answers done once the snapshot has been taken, or
 error and time-out after 512 ``ring_clk`` cycles. From release 1.5 a
 snapshot also clears the counters and toggles the sequence bit, and the
 cases of "Snapshots of revision 1" give the host's recovery from a snapshot
 that ends without a done response.
+
+Arrival of a request in ``clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section is stated from release 1.7, and holds for the RTL of every
+release. Edge *R* is the ``ring_clk`` edge that samples the command's last
+byte. The master takes a commit or snapshot at once when the response of
+the command before it has ended, and raises the request at edge *R* + 4,
+40 ns after *R*. The request's two-stage synchronizer samples it at the
+first ``clk`` edge after that, or, in silicon, at the second when its first
+stage goes metastable. The request arrives in ``clk`` one edge later, when
+the second stage holds it.
+
+* A commit tags the first event accepted after the arrival, that is, an
+  event whose ``obj_valid`` is sampled one or more ``clk`` edges after the
+  arrival edge.
+* A snapshot's copy cycle is the cycle that begins at the arrival edge or
+  one of the 48 cycles after it, the first in which no counter changes.
+
+At the nominal frequencies (10.625 ``clk`` cycles in a ``ring_clk`` cycle)
+this gives the following bounds, counted in ``clk`` cycles from *R*:
+
+======================================== ================= =================
+Bound                                    Simulation        Silicon
+======================================== ================= =================
+arrival of the request in ``clk``        43.5 to 44.5      43.5 to 45.5
+latest ``obj_valid`` that is never       44.5              44.5
+tagged
+earliest ``obj_valid`` that is tagged    45.5              46.5
+when no earlier event was
+latest end of a snapshot's copy cycle    93.5              94.5
+======================================== ================= =================
+
+An event sampled between the last two bounds of the commit may or may not
+carry the tag. A snapshot's registers hold the counters as they stood at
+the start of its copy cycle.
+
+A main reset during a commit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This section is stated from release 1.7 and corrects the specification of
+releases 1.0 to 1.6, which said that a commit in progress at a main reset
+always ends with error and time-out. The RTL of every release behaves as
+below. Cycles are counted from the main reset's cycle 0, the first ``clk``
+edge that samples ``rst_n`` high (as "Resets" gives). The request's
+synchronizer leaves reset with the reset synchronizer, two cycles ahead of
+the other units, and samples the request again from cycle 2. A request
+that is high at the edge of cycle 2 is taken as pending across the reset
+and is ignored until it falls.
+
+=============================================== =========================================================
+Main reset                                      Outcome
+=============================================== =========================================================
+ends before the request arrives: the request    the commit goes on as without the reset; it tags the
+rises after the edge of cycle 2                 first event accepted after its arrival and ends with
+                                                done, and that event takes the new configuration
+comes while the request is in ``clk``, before   no event is tagged, and a tagged event is flushed; the
+the tagged event's decision leaves, or ends     commit ends with error and time-out in ``ring_clk``
+after the request rose but before the edge of   cycle *R* + 522, and the new configuration takes no
+cycle 2                                         effect
+comes after the tagged event's decision, while  the flag is cleared at the third ``clk`` edge after
+the applied flag crosses back                   ``rst_n`` falls; the commit ends with done if a
+                                                ``ring_clk`` edge sampled the flag before that, and with
+                                                error and time-out in cycle *R* + 522 otherwise
+=============================================== =========================================================
+
+In every case the reset sets the active configurations of the top and of
+the tiles to their reset values, so the events after it take the reset
+configuration until a commit whose request arrived after the reset tags
+one. A done response for a commit whose tagged event came before the
+reset does not leave the new configuration in place. A request that rises
+within a setup time of the edge of cycle 2 may give either of the first
+two outcomes in silicon. A snapshot's request is decided by the same
+cycle, as "Snapshots of revision 1" gives.
 
 Resets
 ------
@@ -578,19 +661,28 @@ in the first cycle is taken as cut short, and gets no response.
 
 A main reset alone:
 
-* reaches the top's units and the tiles two cycles after ``rst_n`` falls,
-  through the synchronizer and the tree, so a decision due in the first two
-  cycles after the fall may still appear, and is then correct;
+* reaches the top's units and the tiles at the third ``clk`` edge after
+  ``rst_n`` falls, through the synchronizer and the tree. Counting the
+  first edge after the fall as edge 1, the decisions of cycles 1 and 2
+  still appear, each 64 cycles after its event and correct, and no decision
+  appears from cycle 3 on (stated exactly from release 1.7, and true of
+  every release). A fall within a setup time of an edge may count from the
+  next edge in silicon;
+* leaves no decision and no count for the events from the fall of
+  ``rst_n`` to cycle 3 after it ends. Those of the first two edges after
+  the fall enter the input stage and are flushed, and any drop that they
+  count is cleared, and those of cycles 0 to 3 are ignored (stated from
+  release 1.7);
 * drops every event in flight. No decision appears for them, and
   ``decision_valid`` stays low until the first event accepted after the
   reset completes its 64 cycles;
 * clears the active configurations of the top and of every tile, the
   prescaler counts, the rate and dropped-event counters, the snapshot
   registers and the snapshot sequence bit;
-* cancels a pending apply request and flushes a tagged event. A commit in
-  progress then ends with error and time-out. A snapshot in progress does
-  the same if its request had arrived in ``clk`` and its copy was not yet
-  made.
+* flushes a tagged event and cancels an apply or snapshot request that is
+  pending across it. A commit in progress ends with done or with error and
+  time-out as "A main reset during a commit" gives, and a snapshot as
+  "Snapshots of revision 1" gives.
 
 A ring reset alone:
 
@@ -620,7 +712,12 @@ two events closer than 24 cycles                the later is dropped and counted
 a write during a commit                         answered with busy, not executed
 a command during any outstanding command        answered with busy after the outstanding response
 a packet into a ring node in reset              lost; the master answers with error and time-out
-a main reset during a commit                    the commit ends with error and time-out
+a main reset ending before a commit's request   the commit tags the first event accepted after the
+arrives (from release 1.7)                      arrival and ends with done
+a main reset while a commit's request is in     no tag, the tagged event flushed; error and time-out,
+``clk``, before its decision (from release 1.7) the reset configuration
+a main reset while a commit's applied flag      done or error and time-out; the reset configuration in
+crosses back (from release 1.7)                 both cases
 a ring reset during a commit                    no response; a tagged event completes its copies
 a snapshot while events arrive                  the counters are copied in a cycle between their updates
 a snapshot while events have stopped            the counters are copied at once
