@@ -135,3 +135,8 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 scheme = "static"
 from = ["u_ring_node.overlap_threshold*", "u_ring_node.quality_min_*", "u_ring_node.target_mass*", "u_ring_node.window_*", "u_ring_node.g_window*"]
 reason = "held configuration data: no shadow register changes from the commit request until the last copy, and the copy is enabled by cfg_apply, whose synchronizer is in topo_top"
+
+# A tile one register stage late, with TILE_LATENCY moved to match, which the testbench must catch on its own figures
+[[fault]]
+patch = "tests/faults/tile_output_stage.patch"
+fails = "bench"

@@ -2,18 +2,36 @@
 
 module topo_tile_tb;
 
-  import topo_pkg::*;
+  // Latency, event spacing and port widths
+  localparam int LATENCY_CYCLES = 56;
+  localparam int EVENT_SPACING_CYCLES = 24;
+  localparam int OBJECT_DATA_BITS = 206;
+  localparam int CONDITION_BITS = 8;
+  localparam int MASS_BITS = 24;
+  localparam int RING_BYTE_BITS = 8;
+  localparam int SCAN_CHAINS = 16;
 
   localparam int EVENT_DEPTH = 2048;
   localparam int RING_DEPTH = 4096;
   localparam int EVENT_WORD_BITS = 320;
+  localparam int RING_WORD_BITS = 64;
   localparam int PRINTED_ERRORS = 20;
+  localparam int PROGRESS_RESULTS = 200;
+  localparam int PROGRESS_RING_RECORDS = 1000;
+  localparam int DRAIN_CYCLES = LATENCY_CYCLES + 8;
+  localparam real RING_OFFSET_NS = 0.123;
   localparam real RING_HALF_PERIOD_NS = 5.0;
 
-  // Event record fields
+  // Event record fields, as the reference model writes them
   localparam int APPLY_BIT = 206;
   localparam int EXPECT_BIT = 207;
+  localparam int EXPECTED_CONDITION_LSB = 208;
+  localparam int EXPECTED_MASS_LSB = 216;
+  localparam int GAP_LSB = 240;
+  localparam int WAIT_POSITION_LSB = 256;
   localparam int RESET_BIT = 272;
+  localparam int RESET_OFFSET_LSB = 280;
+  localparam int RESET_LENGTH_LSB = 288;
 
   // Ring record fields
   localparam int RING_VALID_BIT = 8;
@@ -21,24 +39,27 @@ module topo_tile_tb;
   localparam int RING_WAIT_BIT = 10;
   localparam int RING_CHECK_BIT = 11;
   localparam int RING_OUT_VALID_BIT = 12;
+  localparam int RING_OUT_DATA_LSB = 16;
+  localparam int RING_WAIT_EVENT_LSB = 24;
+  localparam int RING_WAIT_DELAY_LSB = 40;
 
   logic clk = 1'b0;
   logic ring_clk = 1'b0;
   logic rst_n;
   logic ring_rst_n;
   logic obj_valid;
-  logic [TILE_BUS_BITS-1:0] obj_data;
+  logic [OBJECT_DATA_BITS-1:0] obj_data;
   logic cfg_apply;
   logic ring_in_valid;
-  logic [7:0] ring_in_data;
+  logic [RING_BYTE_BITS-1:0] ring_in_data;
   logic scan_en;
-  logic [15:0] scan_in;
+  logic [SCAN_CHAINS-1:0] scan_in;
   logic res_valid;
-  logic [WINDOWS-1:0] res_cond;
+  logic [CONDITION_BITS-1:0] res_cond;
   logic [MASS_BITS-1:0] res_mass;
   logic ring_out_valid;
-  logic [7:0] ring_out_data;
-  logic [15:0] scan_out;
+  logic [RING_BYTE_BITS-1:0] ring_out_data;
+  logic [SCAN_CHAINS-1:0] scan_out;
 
   topo_tile dut (
     .clk(clk),
@@ -62,18 +83,19 @@ module topo_tile_tb;
 
   // Test data
   logic [EVENT_WORD_BITS-1:0] events [EVENT_DEPTH];
-  logic [63:0] ring_records [RING_DEPTH];
+  logic [RING_WORD_BITS-1:0] ring_records [RING_DEPTH];
   string test_name;
   int event_count;
   int ring_count;
   real period_ns;
 
-  // Progress and results
+  // Progress and errors
   int unsigned cycle = 0;
   int unsigned ring_cycle = 0;
   int errors = 0;
   int result_errors = 0;
   int ring_errors = 0;
+  int stimulus_errors = 0;
   int events_sent = 0;
   int results_checked = 0;
   int ring_position = 0;
@@ -109,7 +131,7 @@ module topo_tile_tb;
 
   // Keep ring_clk edges off the clk edges
   initial begin
-    #0.123;
+    #(RING_OFFSET_NS);
     forever begin
       #(RING_HALF_PERIOD_NS);
       ring_clk = ~ring_clk;
@@ -134,16 +156,38 @@ module topo_tile_tb;
     end
   endtask
 
+  task automatic fail_result(input string message);
+    result_errors++;
+    fail(message);
+  endtask
+
+  task automatic fail_ring(input string message);
+    ring_errors++;
+    fail(message);
+  endtask
+
+  task automatic fail_stimulus(input string message);
+    stimulus_errors++;
+    fail(message);
+  endtask
+
+  // Mark a report line FAIL when its part has errors
+  function automatic string verdict(input int part_errors);
+    return part_errors == 0 ? "" : ", FAIL";
+  endfunction
+
   task automatic finish_run();
     if (pending.size() != 0) begin
-      errors++;
-      result_errors++;
-      $display("topo_tile_tb: ERROR: %0d results never came, first for event %0d", pending.size(), pending[0]);
+      fail_result($sformatf("%0d results never came, first for event %0d", pending.size(), pending[0]));
     end
-    $display("topo_tile_tb: %0d events sent, %0d results checked, %0d ring records, %0d ring bytes checked, %0d stall cycles",
-             events_sent, results_checked, ring_position, ring_bytes_checked, stall_cycles);
-    $display("topo_tile_tb: %0d errors, %0d of them in results and %0d in ring bytes", errors, result_errors,
-             ring_errors);
+    $display("topo_tile_tb: results: %0d events sent, %0d results checked, %0d errors%s",
+             events_sent, results_checked, result_errors, verdict(result_errors));
+    $display("topo_tile_tb: ring: %0d ring records, %0d ring bytes checked, %0d errors%s",
+             ring_position, ring_bytes_checked, ring_errors, verdict(ring_errors));
+    $display("topo_tile_tb: stimulus: %0d stall cycles, %0d errors%s", stall_cycles, stimulus_errors,
+             verdict(stimulus_errors));
+    $display("topo_tile_tb: %0d errors, %0d in results, %0d in the ring, %0d in the stimulus%s", errors,
+             result_errors, ring_errors, stimulus_errors, verdict(errors));
     if (results_checked > 0) begin
       $display("FIGURE latency_cycles %0d", latency_max);
       $display("FIGURE latency_spread_cycles %0d", latency_max - latency_min);
@@ -167,14 +211,14 @@ module topo_tile_tb;
       noise[32 * word +: 32] = $urandom;
     end
     obj_valid = 1'b0;
-    obj_data = noise[TILE_BUS_BITS-1:0];
+    obj_data = noise[OBJECT_DATA_BITS-1:0];
     cfg_apply = 1'($urandom);
   endtask
 
   // Return when inputs driven now are sampled at the given edge
   task automatic advance_to(input int unsigned target);
     if (cycle + 1 > target) begin
-      fail($sformatf("event schedule behind: cycle %0d for target %0d", cycle, target));
+      fail_stimulus($sformatf("event schedule behind: cycle %0d for target %0d", cycle, target));
     end
     while (cycle + 1 < target) begin
       @(negedge clk);
@@ -197,11 +241,11 @@ module topo_tile_tb;
     idle_event_inputs();
     for (int index = 0; index < event_count; index++) begin
       word = events[index + 1];
-      gap = int'(word[255:240]);
-      wait_position = int'(word[271:256]);
+      gap = int'(word[GAP_LSB +: 16]);
+      wait_position = int'(word[WAIT_POSITION_LSB +: 16]);
       if (word[RESET_BIT]) begin
-        offset = int'(word[287:280]);
-        length = int'(word[295:288]);
+        offset = int'(word[RESET_OFFSET_LSB +: 8]);
+        length = int'(word[RESET_LENGTH_LSB +: 8]);
         start = index == 0 ? 1 : last_send + offset;
         advance_to(start);
         rst_n = 1'b0;
@@ -224,10 +268,11 @@ module topo_tile_tb;
       end
 
       obj_valid = 1'b1;
-      obj_data = word[TILE_BUS_BITS-1:0];
+      obj_data = word[OBJECT_DATA_BITS-1:0];
       cfg_apply = word[APPLY_BIT];
-      assert (spacing_free || cycle + 1 - last_send >= EVENT_SPACING)
-        else $error("topo_tile_tb: events %0d cycles apart", cycle + 1 - last_send);
+      if (!spacing_free && cycle + 1 - last_send < EVENT_SPACING_CYCLES) begin
+        fail_stimulus($sformatf("events %0d cycles apart", cycle + 1 - last_send));
+      end
       last_send = cycle + 1;
       send_cycle[index] = last_send;
       spacing_free = 1'b0;
@@ -246,16 +291,17 @@ module topo_tile_tb;
       judging <= 1'b1;
     end
     if (judging || clk_reset_sampled) begin
-      assert (!$isunknown({res_valid, res_cond, res_mass}))
-        else $error("topo_tile_tb: unknown result output after rst_n");
+      if ($isunknown({res_valid, res_cond, res_mass})) begin
+        fail_result("unknown result output after rst_n");
+      end
       if (!res_valid && (res_cond != '0 || res_mass != '0)) begin
-        fail($sformatf("res_cond %h and res_mass %h without res_valid", res_cond, res_mass));
+        fail_result($sformatf("res_cond %h and res_mass %h without res_valid", res_cond, res_mass));
       end
       if (res_valid && clk_reset_sampled) begin
-        fail("res_valid during rst_n");
+        fail_result("res_valid during rst_n");
       end
-      if (pending.size() != 0 && !res_valid && cycle == send_cycle[pending[0]] + TILE_LATENCY) begin
-        fail($sformatf("no result for event %0d sent at cycle %0d", pending[0], send_cycle[pending[0]]));
+      if (pending.size() != 0 && !res_valid && cycle == send_cycle[pending[0]] + LATENCY_CYCLES) begin
+        fail_result($sformatf("no result for event %0d sent at cycle %0d", pending[0], send_cycle[pending[0]]));
       end
       if (res_valid) begin
         check_result();
@@ -267,17 +313,17 @@ module topo_tile_tb;
     int index;
     int latency;
     logic [EVENT_WORD_BITS-1:0] word;
-    logic [WINDOWS-1:0] expected_cond;
+    logic [CONDITION_BITS-1:0] expected_cond;
     logic [MASS_BITS-1:0] expected_mass;
 
     if (pending.size() == 0) begin
-      fail($sformatf("unexpected result cond %h mass %0d", res_cond, res_mass));
+      fail_result($sformatf("unexpected result cond %h mass %0d", res_cond, res_mass));
       return;
     end
     index = pending.pop_front();
     word = events[index + 1];
-    expected_cond = word[215:208];
-    expected_mass = word[239:216];
+    expected_cond = word[EXPECTED_CONDITION_LSB +: CONDITION_BITS];
+    expected_mass = word[EXPECTED_MASS_LSB +: MASS_BITS];
     latency = int'(cycle - send_cycle[index]);
     if (results_checked == 0 || latency < latency_min) begin
       latency_min = latency;
@@ -290,68 +336,69 @@ module topo_tile_tb;
     end
     last_result_cycle = cycle;
     results_checked++;
-    if (latency != TILE_LATENCY) begin
-      result_errors++;
-      fail($sformatf("event %0d: latency %0d cycles, expected %0d", index, latency, TILE_LATENCY));
+    if (latency != LATENCY_CYCLES) begin
+      fail_result($sformatf("event %0d: latency %0d cycles, expected %0d", index, latency, LATENCY_CYCLES));
     end
     if (res_cond !== expected_cond || res_mass !== expected_mass) begin
-      result_errors++;
-      fail($sformatf("event %0d (cfg_apply %0d) obj_data %h: cond %h mass %0d, expected cond %h mass %0d",
-                     index, word[APPLY_BIT], word[TILE_BUS_BITS-1:0], res_cond, res_mass,
-                     expected_cond, expected_mass));
+      fail_result($sformatf("event %0d (cfg_apply %0d) obj_data %h: cond %h mass %0d, expected cond %h mass %0d",
+                            index, word[APPLY_BIT], word[OBJECT_DATA_BITS-1:0], res_cond, res_mass,
+                            expected_cond, expected_mass));
     end
-    if (results_checked % 200 == 0) begin
-      $display("topo_tile_tb: %0d results checked", results_checked);
+    if (results_checked % PROGRESS_RESULTS == 0) begin
+      $display("topo_tile_tb: %0d results checked, %0d errors in results%s", results_checked, result_errors,
+               verdict(result_errors));
     end
   endtask
 
   // Ring
   task automatic ring_stream();
-    logic [63:0] record;
+    logic [RING_WORD_BITS-1:0] record;
     int event_index;
     bit expect_valid;
     bit check_data;
-    logic [7:0] expect_data;
+    logic [RING_BYTE_BITS-1:0] expect_data;
 
     ring_rst_n = 1'b0;
     ring_in_valid = 1'b0;
-    ring_in_data = 8'h00;
+    ring_in_data = '0;
     while (ring_position < ring_count) begin
       record = ring_records[ring_position + 1];
       if (record[RING_WAIT_BIT]) begin
-        event_index = int'(record[39:24]);
-        if (events_sent > event_index && cycle >= send_cycle[event_index] + int'(record[55:40])) begin
+        event_index = int'(record[RING_WAIT_EVENT_LSB +: 16]);
+        if (events_sent > event_index
+            && cycle >= send_cycle[event_index] + int'(record[RING_WAIT_DELAY_LSB +: 16])) begin
           ring_position++;
           continue;
         end
         ring_rst_n = 1'b1;
         ring_in_valid = 1'b0;
-        ring_in_data = 8'($urandom);
+        ring_in_data = RING_BYTE_BITS'($urandom);
         expect_valid = 1'b0;
         check_data = 1'b0;
       end else begin
         ring_rst_n = !record[RING_RESET_BIT];
         ring_in_valid = record[RING_VALID_BIT];
-        ring_in_data = record[RING_VALID_BIT] ? record[7:0] : 8'($urandom);
+        ring_in_data = record[RING_VALID_BIT] ? record[RING_BYTE_BITS-1:0] : RING_BYTE_BITS'($urandom);
         expect_valid = record[RING_OUT_VALID_BIT];
         check_data = record[RING_CHECK_BIT];
       end
-      expect_data = record[23:16];
+      expect_data = record[RING_OUT_DATA_LSB +: RING_BYTE_BITS];
       @(posedge ring_clk);
       @(negedge ring_clk);
       if (ring_out_valid !== expect_valid) begin
-        ring_errors++;
-        fail($sformatf("ring record %0d: ring_out_valid %b, expected %b", ring_position, ring_out_valid, expect_valid));
+        fail_ring($sformatf("ring record %0d: ring_out_valid %b, expected %b", ring_position, ring_out_valid,
+                            expect_valid));
       end else if (expect_valid && check_data && ring_out_data !== expect_data) begin
-        ring_errors++;
-        fail($sformatf("ring record %0d: ring_out_data %h, expected %h", ring_position, ring_out_data, expect_data));
+        fail_ring($sformatf("ring record %0d: ring_out_data %h, expected %h", ring_position, ring_out_data,
+                            expect_data));
       end else if (expect_valid && check_data) begin
         ring_bytes_checked++;
       end
       if (!record[RING_WAIT_BIT]) begin
         ring_position++;
-        if (ring_position % 1000 == 0) begin
-          $display("topo_tile_tb: %0d ring records done", ring_position);
+        if (ring_position % PROGRESS_RING_RECORDS == 0) begin
+          $display("topo_tile_tb: %0d ring records done, %0d errors in the ring%s", ring_position, ring_errors,
+                   verdict(ring_errors));
         end
       end
     end
@@ -375,8 +422,8 @@ module topo_tile_tb;
   initial begin
     wait (data_ready);
     #(real'(budget_ns));
-    fail($sformatf("watchdog: %0d of %0d events sent, %0d ring records done", events_sent, event_count,
-                   ring_position));
+    fail_stimulus($sformatf("watchdog: %0d of %0d events sent, %0d ring records done", events_sent, event_count,
+                            ring_position));
     finish_run();
   end
 
@@ -385,17 +432,22 @@ module topo_tile_tb;
     if (ring_reset_sampled) begin
       ring_judging <= 1'b1;
     end
-    if (ring_judging || ring_reset_sampled) begin
-      assert (!$isunknown(ring_out_valid))
-        else $error("topo_tile_tb: unknown ring_out_valid after ring_rst_n");
+    if ((ring_judging || ring_reset_sampled) && $isunknown(ring_out_valid)) begin
+      fail_ring("unknown ring_out_valid after ring_rst_n");
     end
     if (ring_position >= ring_count && ring_count > 0 && ring_out_valid !== 1'b0) begin
-      fail("ring_out_valid after the last ring record");
+      fail_ring("ring_out_valid after the last ring record");
     end
     if (ring_out_valid && $isunknown(ring_out_data)) begin
-      fail("unknown ring_out_data with ring_out_valid");
+      fail_ring("unknown ring_out_data with ring_out_valid");
     end
   end
+
+  // True at a ring_clk edge, where the ring checks run
+  function automatic bit ring_edge_now();
+    longint offset_ps = longint'($realtime * 1000.0) - longint'(RING_OFFSET_NS * 1000.0);
+    return offset_ps % longint'(RING_HALF_PERIOD_NS * 1000.0) == 0;
+  endfunction
 
   // Run
   initial begin
@@ -408,7 +460,7 @@ module topo_tile_tb;
     obj_data = '0;
     cfg_apply = 1'b0;
     ring_in_valid = 1'b0;
-    ring_in_data = 8'h00;
+    ring_in_data = '0;
     scan_en = 1'b0;
     scan_in = '0;
 
@@ -440,9 +492,9 @@ module topo_tile_tb;
     // Budget twice the scheduled time of both streams
     budget_ns = 2000;
     for (int index = 0; index < event_count; index++) begin
-      budget_ns += longint'(2.0 * period_ns * real'(int'(events[index + 1][255:240])
-                                                    + int'(events[index + 1][287:280])
-                                                    + int'(events[index + 1][295:288])));
+      budget_ns += longint'(2.0 * period_ns * real'(int'(events[index + 1][GAP_LSB +: 16])
+                                                    + int'(events[index + 1][RESET_OFFSET_LSB +: 8])
+                                                    + int'(events[index + 1][RESET_LENGTH_LSB +: 8])));
     end
     budget_ns += longint'(4.0 * RING_HALF_PERIOD_NS * real'(ring_count + 200));
     $display("topo_tile_tb: test %s, %0d events, %0d ring records, clk period %0.3f ns, watchdog at %0d ns",
@@ -450,11 +502,15 @@ module topo_tile_tb;
 
     data_ready = 1'b1;
     wait (events_done && ring_done);
-    $display("topo_tile_tb: all events sent and ring records done, draining");
+    $display("topo_tile_tb: all events sent and ring records done, %0d errors so far%s, draining", errors,
+             verdict(errors));
 
     // Wait for the last results
-    repeat (TILE_LATENCY + 8) @(negedge clk);
+    repeat (DRAIN_CYCLES) @(negedge clk);
     repeat (2) @(negedge ring_clk);
+
+    // Give the verdict on a clk rising edge clear of ring_clk edges, so that no check runs after it
+    do @(posedge clk); while (ring_edge_now());
     finish_run();
   end
 
