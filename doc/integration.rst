@@ -361,9 +361,27 @@ Reset           Minimum length               After release
 Both clocks must run while a reset is held. At power-up you assert both
 resets, hold them for their minimum lengths, and release them in either
 order. Then write all the shadow registers, commit, and start the events.
-Release ``rst_n`` before you commit, because a main reset during a commit
-cancels it with a time-out. Events in cycles 0 to 3 after the release are
-ignored without being counted as dropped.
+Release ``rst_n`` before you commit, because a main reset sets every
+active configuration to its reset value. Events from the fall of ``rst_n``
+to cycle 3 after its release leave no decision and no count, and the
+decisions due in the first two ``clk`` cycles after the fall still appear.
+
+Release 1.7 corrects what the interface specification said of a main reset
+during a commit, which was that the commit always ends with error and
+time-out. The RTL of every release behaves as follows, and the section "A
+main reset during a commit" gives the cycles:
+
+* A commit whose request reaches ``clk`` after the reset has ended goes on
+  and ends with done, and its tagged event takes the new configuration.
+* A commit whose request was in ``clk`` before its tagged event's decision
+  left ends with 0x0A, and no event takes the new configuration.
+* A main reset while the applied flag crosses back ends the commit with
+  done or 0x0A, but in both cases the reset has put the reset configuration
+  back.
+
+So a done response does not tell you that the configuration is active
+after a main reset. If a main reset may have come during or after your
+commit, commit again once the reset has ended, whatever the response.
 
 A main reset drops the events in flight and clears the active
 configurations, the prescaler counts, the rate and dropped-event counters,
@@ -412,7 +430,10 @@ the whole block, and the master answers done when that event's decision
 has left. Until then any command is answered with busy. If the commit has
 not completed 512 ``ring_clk`` cycles after the request, for example
 because no event came, the master withdraws the request and answers 0x0A, and the configuration may or may not have taken effect, so
-you must commit again. A snapshot (op 0x05) copies the rate counters and
+you must commit again. The 0x0A response's first byte comes 522 ``ring_clk``
+cycles after the edge that sampled the command's last byte, and the
+request reaches ``clk`` 43.5 to 45.5 ``clk`` cycles after that edge (the
+interface specification, "Arrival of a request in ``clk``"). A snapshot (op 0x05) copies the rate counters and
 the dropped-event counter for reading in the same way, with a
 512-cycle time-out of its own.
 
