@@ -9,6 +9,8 @@ module topo_top_host (
   input  logic [7:0] ring_rsp_data
 );
 
+  import topo_top_bench_pkg::*;
+
   // The master takes no command in the first cycle after ring_rst_n rises, so commands start in the second
   localparam int HOLD_AFTER_RESET = 1;
 
@@ -21,13 +23,17 @@ module topo_top_host (
   // Command bytes waiting to go out, one per cycle; a byte waits until gate responses have begun
   logic [7:0] send_bytes[$];
   bit send_cut[$];
+  bit send_last[$];
   longint send_gate[$];
   // Gate of a command sent with no gate of its own: the bench's posted commands set it, so that nothing overtakes them
   longint auto_gate = 0;
 
-  // Responses seen, with the ring cycle of their first byte
+  // Responses seen, with the ring cycle and time of their first byte
   logic [63:0] responses[$];
   longint response_start[$];
+  realtime response_time[$];
+  realtime collect_time = 0.0;
+  realtime last_time = 0.0;
   logic [7:0] collected[8];
   int collected_count = 0;
   longint collect_start = 0;
@@ -40,6 +46,10 @@ module topo_top_host (
   longint reset_release_cycle = -1;
   longint bytes_sent = 0;
   longint last_start = 0;
+  // Edge R of the last whole command sent, which sampled its last byte, and its time
+  longint command_edge = 0;
+  realtime command_time = 0.0;
+  realtime edge_time = 0.0;
   // Let the next command start in the first cycle after ring_rst_n rises, where the master must ignore it
   bit early_start = 0;
 
@@ -55,8 +65,10 @@ module topo_top_host (
       $display("ERROR: host @%0t ring cycle %0d: %s", $time, ring_cycle, text);
   endfunction
 
-  always @(posedge ring_clk)
+  always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
+    edge_time <= $realtime;
+  end
 
   // Sample outputs of the cycle, then drive the inputs of the next one
   always @(negedge ring_clk) begin
@@ -68,14 +80,16 @@ module topo_top_host (
       if (ring_rsp_valid && ring_rst_n) begin
         if (collected_count == 0) begin
           collect_start = ring_cycle;
+          collect_time = edge_time;
           begun++;
         end
         collected[collected_count] = ring_rsp_data;
         collected_count++;
-        if (collected_count == 8) begin
+        if (collected_count == COMMAND_BYTES) begin
           responses.push_back({collected[0], collected[1], collected[2], collected[3],
                                collected[4], collected[5], collected[6], collected[7]});
           response_start.push_back(collect_start);
+          response_time.push_back(collect_time);
           collected_count = 0;
         end
       end else if (collected_count != 0) begin
@@ -108,6 +122,10 @@ module topo_top_host (
       ring_cmd_data = send_bytes.pop_front();
       void'(send_cut.pop_front());
       void'(send_gate.pop_front());
+      if (send_last.pop_front()) begin
+        command_edge = ring_cycle + 1;
+        command_time = edge_time + RING_PERIOD;
+      end
       bytes_sent++;
       early_start = 0;
       if (debug)
@@ -117,6 +135,7 @@ module topo_top_host (
           send_cut[0]) begin
         void'(send_bytes.pop_front());
         void'(send_cut.pop_front());
+        void'(send_last.pop_front());
         void'(send_gate.pop_front());
       end
       ring_cmd_valid = 1'b0;
@@ -147,7 +166,7 @@ module topo_top_host (
   // Queue a command; bytes after cut_after are left out, with valid low in their place. The command starts once
   // gate responses have begun in all
   task automatic send(input logic [7:0] target, input logic [7:0] op, input logic [7:0] address,
-                      input logic [31:0] data, input int cut_after = 8, input longint gate = -1);
+                      input logic [31:0] data, input int cut_after = COMMAND_BYTES, input longint gate = -1);
     logic [63:0] bytes;
     bytes = {target, op, address, data, 8'h00};
     if (gate < 0)
@@ -155,11 +174,13 @@ module topo_top_host (
     for (int n = 0; n < cut_after; n++) begin
       send_bytes.push_back(bytes[63 - 8 * n -: 8]);
       send_cut.push_back(1'b0);
+      send_last.push_back(n == COMMAND_BYTES - 1);
       send_gate.push_back(n == 0 ? gate : 0);
     end
-    if (cut_after < 8) begin
+    if (cut_after < COMMAND_BYTES) begin
       send_bytes.push_back(8'h00);
       send_cut.push_back(1'b1);
+      send_last.push_back(1'b0);
       send_gate.push_back(0);
     end
   endtask
@@ -168,6 +189,7 @@ module topo_top_host (
   function automatic void discard();
     send_bytes.delete();
     send_cut.delete();
+    send_last.delete();
     send_gate.delete();
     auto_gate = 0;
   endfunction
@@ -190,6 +212,7 @@ module topo_top_host (
     if (responses.size() != 0) begin
       response = responses.pop_front();
       last_start = response_start.pop_front();
+      last_time = response_time.pop_front();
       found = 1'b1;
     end
   endtask
@@ -200,6 +223,7 @@ module topo_top_host (
     while (responses.size() != 0) begin
       fail($sformatf("unexpected response %016x (%s)", responses.pop_front(), what));
       void'(response_start.pop_front());
+      void'(response_time.pop_front());
     end
   endtask
 

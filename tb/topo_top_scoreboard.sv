@@ -1,4 +1,56 @@
-// Event driver and decision scoreboard
+// Top testbench figures, event driver and decision scoreboard
+
+package topo_top_bench_pkg;
+
+  // Latency, spacing and reset timing in clk cycles
+  localparam int DECISION_LATENCY = 64;
+  localparam int MINIMUM_SPACING = 24;
+  localparam int FIRST_ACCEPTED = 4;
+  localparam int DECISIONS_AFTER_FALL = 2;
+  localparam int COPY_CYCLES = 48;
+
+  // Ring master timing in ring_clk cycles, from edge R that samples a command's last byte
+  localparam real RING_PERIOD = 10.0;
+  localparam int PACKET_LIMIT = 64;
+  localparam int HANDSHAKE_LIMIT = 512;
+  localparam int REQUEST_RISE = 4;
+  localparam int TIME_OUT_START = 522;
+
+  // Host commands
+  localparam int COMMAND_BYTES = 8;
+  localparam logic [7:0] WRITE_OPERATION = 8'h01;
+  localparam logic [7:0] READ_OPERATION = 8'h02;
+  localparam logic [7:0] BROADCAST_OPERATION = 8'h03;
+  localparam logic [7:0] COMMIT_OPERATION = 8'h04;
+  localparam logic [7:0] SNAPSHOT_OPERATION = 8'h05;
+  localparam logic [7:0] TOP_TARGET = 8'h80;
+
+  // Response status
+  localparam logic [7:0] DONE_STATUS = 8'h01;
+  localparam logic [7:0] REFUSED_STATUS = 8'h02;
+  localparam logic [7:0] TILE_ERROR_STATUS = 8'h03;
+  localparam logic [7:0] BUSY_STATUS = 8'h04;
+  localparam logic [7:0] TIMED_OUT_STATUS = 8'h0A;
+
+  // Tile registers
+  localparam logic [7:0] OVERLAP_ADDRESS = 8'h00;
+  localparam logic [7:0] QUALITY_ADDRESS = 8'h01;
+  localparam logic [7:0] TARGET_ADDRESS = 8'h02;
+  localparam logic [7:0] WINDOW_CONTROL_ADDRESS = 8'h03;
+  localparam logic [7:0] WINDOW_LOW_ADDRESS = 8'h08;
+  localparam logic [7:0] WINDOW_HIGH_ADDRESS = 8'h10;
+
+  // Top registers
+  localparam logic [7:0] COLLECTION_SELECT_ADDRESS = 8'h00;
+  localparam logic [7:0] TRIGGER_MASK_ADDRESS = 8'h01;
+  localparam logic [7:0] PRESCALE_ADDRESS = 8'h10;
+  localparam logic [7:0] RATE_BEFORE_ADDRESS = 8'h20;
+  localparam logic [7:0] RATE_AFTER_ADDRESS = 8'h30;
+  localparam logic [7:0] DROPPED_EVENTS_ADDRESS = 8'h40;
+  localparam logic [7:0] TILE_COUNT_ADDRESS = 8'h41;
+  localparam logic [7:0] TILE_COUNT_REVISION = 8'd1;
+
+endpackage
 
 module topo_top_scoreboard (
   input  logic clk,
@@ -11,7 +63,7 @@ module topo_top_scoreboard (
   input  logic [511:0] readout
 );
 
-  import topo_pkg::*;
+  import topo_top_bench_pkg::*;
 
   localparam int MAX_EVENTS = 512;
   localparam int MAX_CONFIGS = 8;
@@ -21,10 +73,15 @@ module topo_top_scoreboard (
   // A snapshot taken while an event is offered in every cycle sees a new count in almost every cycle
   localparam int MAX_HISTORY = 320;
   localparam int MAX_COPIES = 4096;
-  localparam logic [7:0] TOP_REVISION = 8'd1;
   localparam int MISSING_AFTER = 80;
-  // Decisions due this many cycles after rst_n falls may still appear, since no figure bounds the reset's reach
-  localparam int RESET_REACH = 2;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  // Edges of the two clocks closer than this are taken as one
+  localparam real SAME_TIME = 0.0005;
+
+  // Tag of an accepted event while a commit is open
+  localparam logic [1:0] NO_TAG = 2'd0;
+  localparam logic [1:0] MUST_TAG = 2'd1;
+  localparam logic [1:0] MAY_TAG = 2'd2;
 
   // Run state of one possible history of commits
   typedef struct packed {
@@ -53,7 +110,7 @@ module topo_top_scoreboard (
   typedef struct packed {
     logic [31:0] index;
     logic [63:0] cycle;
-    logic eligible;
+    logic [1:0] tag;
   } flight_t;
 
   // Case data
@@ -68,6 +125,8 @@ module topo_top_scoreboard (
 
   int errors = 0;
   longint cycle = 0;
+  realtime edge_time = 0.0;
+  real period_ns = 0.941;
   bit monitoring = 0;
   int tile_count = 16;
 
@@ -79,11 +138,14 @@ module topo_top_scoreboard (
   // Events resume in this cycle after rst_n rises; the resets runs set it to the first
   int resume_delay = 6;
   bit present_in_reset = 0;
+  // Spacing of the events offered while rst_n is low, when not the stream's
+  int reset_gap = 0;
   // Offer an event in every cycle from 0 to 4 after the next main reset; the top must ignore those before cycle 4
   bit burst_after_reset = 0;
+  // Single events at chosen edges, whether or not the stream runs
+  longint offers[$];
   int presented = 0;
   bit debug = 0;
-  initial debug = $test$plusargs("debug");
 
   // Acceptance mirror
   longint last_accepted = 0;
@@ -95,25 +157,44 @@ module topo_top_scoreboard (
   int accepted = 0;
   flight_t flights[$];
 
-  // Main reset requested by the scenario
+  // Main reset requested by the scenario, at once or after a chosen edge
   int reset_request = 0;
   int reset_countdown = 0;
+  longint reset_after = -1;
+  int reset_after_cycles = 2;
+  longint fall_edge = 0;
   int late = 0;
+  int late_judged = 0;
   hypothesis_t late_hypotheses[$];
   int main_resets = 0;
 
-  // Possible states and the commit in progress
+  // Possible states and the commit in progress. A commit is open while it may still tag an event; its arrival
+  // edge follows from its request's rise, and a ring or main reset narrows the edges that it may tag
   hypothesis_t hypotheses[$];
+  bit commit_pending = 0;
   bit commit_open = 0;
   int commit_target = 0;
-  longint commit_close = 0;
+  realtime commit_request = 0.0;
+  longint commit_arrival = 0;
+  bit commit_arrival_loose = 0;
+  longint commit_must_until = NEVER;
+  longint commit_close = NEVER;
+  bit commit_reset_pending = 0;
+  bit commit_switched = 0;
+  realtime commit_decision_time = 0.0;
   int switches = 0;
 
-  // Snapshot candidates: the totals seen while a snapshot command is open, and the states that the reads so far
-  // leave possible
+  // Judged events whose outputs tell the configuration in force from another
+  int tell_config = -1;
+  int told = 0;
+  int tell_judged = 0;
+
+  // Snapshot candidates: the totals at the start of each cycle in which the copy may fall, and the states that the
+  // reads so far leave possible
   counters_t history[$];
-  bit recording = 0;
   bit history_full = 0;
+  bit snapshot_open = 0;
+  longint snapshot_first = 0;
   copy_t copies[$];
   int snapshot_resets = 0;
   bit copy_unknown = 0;
@@ -137,6 +218,8 @@ module topo_top_scoreboard (
   int interval_count = 0;
 
   initial begin
+    debug = $test$plusargs("debug");
+    void'($value$plusargs("period_ns=%f", period_ns));
     rst_n = 1'b0;
     obj_valid = 1'b0;
     obj_data = '0;
@@ -155,6 +238,11 @@ module topo_top_scoreboard (
     h = '0;
     h.config_id = 8'(config_id);
     return h;
+  endfunction
+
+  // A choice of two texts; a conditional of two literals would pad the shorter one
+  function automatic string pick(bit condition, string chosen, string other);
+    return condition ? chosen : other;
   endfunction
 
   // Load a case set written by the generator
@@ -194,6 +282,28 @@ module topo_top_scoreboard (
     return bits;
   endfunction
 
+  // Clock edges
+
+  // The clk edge that comes first strictly after a time; one at the same time samples the old value
+  function automatic longint edge_after(realtime moment);
+    longint steps;
+    steps = longint'($floor((moment - edge_time) / period_ns + SAME_TIME / period_ns)) + 1;
+    if (steps < 1)
+      steps = 1;
+    return cycle + steps;
+  endfunction
+
+  function automatic realtime time_of(longint clock_edge);
+    return edge_time + real'(clock_edge - cycle) * period_ns;
+  endfunction
+
+  function automatic bit on_clk_edge(realtime moment);
+    real phase;
+    phase = (moment - edge_time) / period_ns;
+    phase = (phase - $floor(phase)) * period_ns;
+    return phase < SAME_TIME || period_ns - phase < SAME_TIME;
+  endfunction
+
   // Expected outputs of an event under a hypothesis, advancing its prescalers and counters
   function automatic void predict(inout hypothesis_t h, input int index, output logic [15:0] decision_bits,
                                   output logic [511:0] record);
@@ -217,6 +327,16 @@ module topo_top_scoreboard (
     end
   endfunction
 
+  // An event whose trigger bits or record differ between two configurations shows which one judged it
+  function automatic bit tells(int index, int first_config, int second_config);
+    logic [527:0] first;
+    logic [527:0] second;
+    first = expected[(index % event_count) * config_count + first_config];
+    second = expected[(index % event_count) * config_count + second_config];
+    return (first[527:512] & tile_bits()) != (second[527:512] & tile_bits()) ||
+           (first[511:0] & slot_bits()) != (second[511:0] & slot_bits());
+  endfunction
+
   function automatic string slot_differences(logic [511:0] got, logic [511:0] want);
     string text;
     text = "";
@@ -227,7 +347,8 @@ module topo_top_scoreboard (
     return text;
   endfunction
 
-  // Judge one decision against every hypothesis that can explain it
+  // Judge one decision against every hypothesis that can explain it. An event that must carry the commit's tag is
+  // judged under its configuration alone, one that may under both
   function automatic void judge(flight_t flight, logic [15:0] got_decision, logic [511:0] got_readout);
     hypothesis_t survivors[$];
     hypothesis_t candidate;
@@ -251,9 +372,11 @@ module topo_top_scoreboard (
     foreach (hypotheses[n]) begin
       for (int branch = 0; branch < 2; branch++) begin
         candidate = hypotheses[n];
+        if (branch == 0 && candidate.open && flight.tag == MUST_TAG)
+          continue;
+        if (branch == 1 && !(candidate.open && flight.tag != NO_TAG))
+          continue;
         if (branch == 1) begin
-          if (!(flight.eligible && candidate.open))
-            continue;
           candidate.config_id = 8'(commit_target);
           candidate.count = '0;
           candidate.open = 1'b0;
@@ -288,31 +411,42 @@ module topo_top_scoreboard (
       end
     end
     if (survivors.size() == 0) begin
-      fail($sformatf("event %0d (accepted in cycle %0d) config %0d%s: decision %04x, expected %04x;%s%s",
-                     flight.index, flight.cycle, first.config_id, flight.eligible ? " or the commit's" : "",
-                     got_decision, first_decision, slot_differences(got_readout, first_readout), other));
+      fail($sformatf("event %0d (accepted in cycle %0d) config %0d%s%s: decision %04x, expected %04x;%s%s",
+                     flight.index, flight.cycle, first.config_id, pick(flight.tag == MUST_TAG, ", the commit's tag", ""),
+                     pick(flight.tag == MAY_TAG, " or the commit's", ""), got_decision, first_decision,
+                     slot_differences(got_readout, first_readout), other));
       survivors.push_back(nearest);
+      switched = flight.tag == MUST_TAG;
     end
     if (switched) begin
       switches++;
+      commit_switched = 1;
+      commit_decision_time = edge_time;
       if (debug)
         $display("events: event %0d accepted in cycle %0d took configuration %0d", flight.index, flight.cycle, commit_target);
     end
     hypotheses = survivors;
+    if (tell_config >= 0) begin
+      tell_judged++;
+      told += int'(tells(int'(flight.index), int'(hypotheses[0].config_id), tell_config));
+    end
   endfunction
 
-  // Main reset: every flight lost, every configuration and counter cleared
+  // Main reset: every flight lost but the decisions of the first two edges after the fall, every configuration and
+  // counter cleared. Whether a pending commit goes on is decided at the reset's cycle 2
   function automatic void apply_main_reset();
     flight_t kept[$];
+    fall_edge = cycle;
     foreach (flights[n])
-      if (flights[n].cycle + longint'(TOP_LATENCY) <= cycle + longint'(RESET_REACH))
+      if (flights[n].cycle + longint'(DECISION_LATENCY) <= cycle + longint'(DECISIONS_AFTER_FALL))
         kept.push_back(flights[n]);
     flights = kept;
     late = kept.size();
     late_hypotheses = hypotheses;
     hypotheses.delete();
     hypotheses.push_back(zero_state(0));
-    commit_open = 0;
+    hypotheses[0].open = commit_open;
+    commit_reset_pending = commit_pending;
     dropped = 0;
     drop_due.delete();
     first_since_reset = 1;
@@ -321,7 +455,8 @@ module topo_top_scoreboard (
     // Counters, snapshot registers and the sequence bit to zero, whatever a snapshot in progress did. A request that
     // reaches clk only after the reset is copied from zero, so an open snapshot records on
     history.delete();
-    record();
+    if (in_copy_window())
+      record();
     copies.delete();
     copies.push_back('0);
     copy_unknown = 0;
@@ -332,14 +467,62 @@ module topo_top_scoreboard (
     main_resets++;
   endfunction
 
-  always @(posedge clk)
+  // At the edge of the reset's cycle 2: a request already high is taken as pending across the reset and ignored
+  function automatic void decide_commit_after_reset();
+    commit_reset_pending = 0;
+    if (!commit_open)
+      return;
+    if (on_clk_edge(commit_request) && edge_after(commit_request) == cycle + 1)
+      fail("the commit's request rose on the clk edge of the reset's cycle 2, which the bench cannot judge");
+    if (commit_request < edge_time) begin
+      if (debug)
+        $display("events: commit request pending across the main reset, cancelled");
+      commit_open = 0;
+      foreach (hypotheses[n])
+        hypotheses[n].open = 1'b0;
+    end
+  endfunction
+
+  function automatic logic [1:0] tag_class(longint clock_edge);
+    if (!commit_open || clock_edge < commit_arrival || clock_edge > commit_close)
+      return NO_TAG;
+    if (clock_edge == commit_arrival)
+      return commit_arrival_loose ? MAY_TAG : NO_TAG;
+    return clock_edge <= commit_must_until ? MUST_TAG : MAY_TAG;
+  endfunction
+
+  // Drive an event for the next edge; a judged one is accepted or dropped as the top must
+  function automatic void present(longint clock_edge, bit judged);
+    obj_valid = 1'b1;
+    obj_data = events[next_event % event_count][391:0];
+    last_presented = clock_edge;
+    presented++;
+    if (judged) begin
+      if (first_since_reset || clock_edge - last_accepted >= longint'(MINIMUM_SPACING)) begin
+        flights.push_back({32'(next_event), 64'(clock_edge), tag_class(clock_edge)});
+        last_accepted = clock_edge;
+        first_since_reset = 0;
+        accepted++;
+      end else begin
+        drop_due.push_back(clock_edge + 2);
+      end
+    end
+    if (debug)
+      $display("events: event %0d at edge %0d%s", next_event, clock_edge, pick(judged, "", ", ignored"));
+    next_event++;
+  endfunction
+
+  always @(posedge clk) begin
     cycle <= cycle + 1;
+    edge_time <= $realtime;
+  end
 
   // Sample outputs of the cycle, then drive the inputs of the next one
   always @(negedge clk) begin
     flight_t flight;
     int gap;
     longint edge_next;
+    bit offered;
     if (monitoring) begin
       if (readout_valid !== decision_valid)
         fail("readout_valid differs from decision_valid");
@@ -355,18 +538,21 @@ module topo_top_scoreboard (
             latency_min = int'(cycle - flight.cycle);
           if (int'(cycle - flight.cycle) > latency_max)
             latency_max = int'(cycle - flight.cycle);
-          if (cycle - flight.cycle != longint'(TOP_LATENCY))
+          if (cycle - flight.cycle != longint'(DECISION_LATENCY))
             fail($sformatf("event %0d latency %0d cycles", flight.index, cycle - flight.cycle));
+
+          // A decision due in the first two edges after rst_n fell is judged in the state before the reset
           if (late != 0) begin
             hypothesis_t current[$];
             current = hypotheses;
             hypotheses = late_hypotheses;
             judge(flight, decision, readout);
+            late_hypotheses = hypotheses;
             hypotheses = current;
             late--;
+            late_judged++;
           end else begin
             judge(flight, decision, readout);
-            record();
           end
           if (measure_interval && last_decision >= 0) begin
             interval_count++;
@@ -375,9 +561,11 @@ module topo_top_scoreboard (
           end
           last_decision = cycle;
         end
-      end else if (late != 0 && flights.size() != 0 && cycle - flights[0].cycle >= longint'(TOP_LATENCY)) begin
-        void'(flights.pop_front());
+      end else if (late != 0 && flights.size() != 0 && cycle - flights[0].cycle >= longint'(DECISION_LATENCY)) begin
+        flight = flights.pop_front();
         late--;
+        fail($sformatf("no decision for event %0d accepted in cycle %0d, due %0d edges after rst_n fell", flight.index,
+                       flight.cycle, flight.cycle + longint'(DECISION_LATENCY) - fall_edge));
       end else if (flights.size() != 0 && cycle - flights[0].cycle > MISSING_AFTER) begin
         flight = flights.pop_front();
         fail($sformatf("no decision for event %0d accepted in cycle %0d", flight.index, flight.cycle));
@@ -388,16 +576,23 @@ module topo_top_scoreboard (
     while (drop_due.size() != 0 && drop_due[0] <= cycle) begin
       void'(drop_due.pop_front());
       dropped++;
-      record();
     end
 
+    // Totals at the start of each cycle in which the copy may fall
+    if (in_copy_window())
+      record();
+
+    if (commit_reset_pending && rst_n && cycle == release_edge + 2)
+      decide_commit_after_reset();
+
     edge_next = cycle + 1;
-    if (reset_request != 0) begin
+    if (reset_request != 0 || (reset_after >= 0 && cycle == reset_after)) begin
       if (debug)
-        $display("events: main reset asserted after cycle %0d for %0d cycles, %0d in flight", cycle, reset_request, flights.size());
+        $display("events: main reset asserted after cycle %0d, %0d in flight", cycle, flights.size());
       rst_n = 1'b0;
-      reset_countdown = reset_request;
+      reset_countdown = reset_request != 0 ? reset_request : reset_after_cycles;
       reset_request = 0;
+      reset_after = -1;
       apply_main_reset();
     end else if (reset_countdown != 0) begin
       reset_countdown--;
@@ -411,43 +606,27 @@ module topo_top_scoreboard (
     obj_valid = 1'b0;
     obj_data = {8'($urandom), $urandom, $urandom, $urandom, $urandom, $urandom, $urandom,
                 $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    offered = 0;
+    while (offers.size() != 0 && offers[0] <= edge_next) begin
+      if (offers[0] < edge_next)
+        fail($sformatf("bench: an event for edge %0d was asked for too late", offers[0]));
+      else
+        offered = 1;
+      void'(offers.pop_front());
+    end
     gap = gap_override != 0 ? gap_override : int'(events[next_event % event_count][407:392]);
     if (gap < 1)
-      gap = EVENT_SPACING;
-    if (streaming && !rst_n && present_in_reset && edge_next - last_presented >= gap) begin
-      obj_valid = 1'b1;
-      obj_data = events[next_event % event_count][391:0];
-      last_presented = edge_next;
-      presented++;
-      next_event++;
-    end else if (streaming && rst_n && burst_after_reset && edge_next < release_edge + 5) begin
-      obj_valid = 1'b1;
-      obj_data = events[next_event % event_count][391:0];
-      last_presented = edge_next;
-      presented++;
-      if (edge_next == release_edge + 4) begin
-        flights.push_back({32'(next_event), 64'(edge_next), commit_open && edge_next <= commit_close});
-        last_accepted = edge_next;
-        first_since_reset = 0;
-        accepted++;
-        burst_after_reset = 0;
-      end
-      next_event++;
-    end else if (streaming && rst_n && edge_next >= release_edge + resume_delay - 1 && edge_next - last_presented >= gap) begin
-      obj_valid = 1'b1;
-      obj_data = events[next_event % event_count][391:0];
-      last_presented = edge_next;
-      presented++;
-      if (debug) $display("present event %0d at edge %0d gap %0d", next_event, edge_next, gap);
-      if (first_since_reset || edge_next - last_accepted >= longint'(EVENT_SPACING)) begin
-        flights.push_back({32'(next_event), 64'(edge_next), commit_open && edge_next <= commit_close});
-        last_accepted = edge_next;
-        first_since_reset = 0;
-        accepted++;
-      end else begin
-        drop_due.push_back(edge_next + 2);
-      end
-      next_event++;
+      gap = MINIMUM_SPACING;
+    if (!rst_n) begin
+      if (offered || (streaming && present_in_reset && edge_next - last_presented >= (reset_gap != 0 ? reset_gap : gap)))
+        present(edge_next, 0);
+    end else if (edge_next < release_edge + FIRST_ACCEPTED) begin
+      if (offered || (streaming && burst_after_reset))
+        present(edge_next, 0);
+    end else if (offered || (streaming && burst_after_reset) ||
+                 (streaming && edge_next >= release_edge + resume_delay - 1 && edge_next - last_presented >= gap)) begin
+      burst_after_reset = 0;
+      present(edge_next, 1);
     end
   end
 
@@ -461,8 +640,32 @@ module topo_top_scoreboard (
       @(posedge clk);
   endtask
 
+  // Drop rst_n after a chosen edge, so that the edge after it is the fall's edge 1
+  task automatic main_reset_after(input longint clock_edge, input int cycles);
+    if (clock_edge <= cycle) begin
+      fail($sformatf("bench: a main reset after edge %0d was asked for too late", clock_edge));
+      return;
+    end
+    reset_after_cycles = cycles;
+    reset_after = clock_edge;
+    while (reset_after >= 0 || reset_countdown != 0)
+      @(posedge clk);
+  endtask
+
+  task automatic offer(input longint clock_edge);
+    if (clock_edge <= cycle)
+      fail($sformatf("bench: an event for edge %0d was asked for too late", clock_edge));
+    else
+      offers.push_back(clock_edge);
+  endtask
+
   task automatic wait_cycles(input int cycles);
     repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic wait_until(input longint clock_edge);
+    while (cycle < clock_edge)
+      @(posedge clk);
   endtask
 
   task automatic start_stream(input int gap = 0);
@@ -479,7 +682,7 @@ module topo_top_scoreboard (
   // Stop the stream and wait for every decision in flight
   task automatic drain();
     stop_stream();
-    while (flights.size() != 0)
+    while (flights.size() != 0 || offers.size() != 0)
       @(posedge clk);
     repeat (4) @(posedge clk);
   endtask
@@ -498,26 +701,49 @@ module topo_top_scoreboard (
       @(posedge clk);
   endtask
 
-  // Commit bookkeeping
-
-  function automatic void commit_begin(int target);
-    if (debug)
-      $display("events: commit of configuration %0d sent, cycle %0d", target, cycle);
-    commit_open = 1;
-    commit_target = target;
-    commit_close = 64'h7FFF_FFFF_FFFF_FFFF;
-    foreach (hypotheses[n])
-      hypotheses[n].open = 1'b1;
+  // Due cycle of the decision of the last event accepted, or -1 with none in flight
+  function automatic longint next_due();
+    return flights.size() == 0 ? -1 : longint'(flights[$].cycle) + longint'(DECISION_LATENCY);
   endfunction
 
-  // A done response: the tagged event has left the top, so every state that did not switch is wrong
+  // Count the judged events that tell the configuration in force from another
+  function automatic void tell_from(int config_id);
+    tell_config = config_id;
+    told = 0;
+    tell_judged = 0;
+  endfunction
+
+  // Commit bookkeeping
+
+  // A commit whose request rises at a known time: the first event accepted after the request's arrival in clk, the
+  // second clk edge after its rise, must carry the tag
+  function automatic void commit_begin(int target, realtime request);
+    commit_pending = 1;
+    commit_open = 1;
+    commit_target = target;
+    commit_request = request;
+    commit_arrival = edge_after(request) + 1;
+    commit_arrival_loose = on_clk_edge(request);
+    commit_must_until = NEVER;
+    commit_close = NEVER;
+    commit_reset_pending = 0;
+    commit_switched = 0;
+    foreach (hypotheses[n])
+      hypotheses[n].open = 1'b1;
+    if (debug)
+      $display("events: commit of configuration %0d, request at %0.3f ns, arrival at edge %0d", target, request,
+               commit_arrival);
+  endfunction
+
+  // A done response: the tagged event's decision has left the top, so every state that did not switch is wrong
   function automatic void commit_done();
     hypothesis_t survivors[$];
+    if (!commit_switched)
+      fail("commit answered done, but no event took the new configuration");
     foreach (hypotheses[n])
       if (!hypotheses[n].open)
         survivors.push_back(hypotheses[n]);
     if (survivors.size() == 0) begin
-      fail("commit answered done, but no event before it took the new configuration");
       hypotheses[0].config_id = 8'(commit_target);
       hypotheses[0].count = '0;
       survivors.push_back(hypotheses[0]);
@@ -526,6 +752,8 @@ module topo_top_scoreboard (
       survivors[n].open = 1'b0;
     hypotheses = survivors;
     commit_open = 0;
+    commit_pending = 0;
+    commit_reset_pending = 0;
   endfunction
 
   // A time-out: no request and no tagged event remain
@@ -533,6 +761,14 @@ module topo_top_scoreboard (
     foreach (hypotheses[n])
       hypotheses[n].open = 1'b0;
     commit_open = 0;
+    commit_pending = 0;
+    commit_reset_pending = 0;
+  endfunction
+
+  // A ring reset falls: events after it may or may not carry the tag
+  function automatic void commit_ring_reset();
+    if (commit_must_until > cycle)
+      commit_must_until = cycle;
   endfunction
 
   // A ring reset withdraws the request; an event accepted within margin cycles may still carry it
@@ -546,27 +782,11 @@ module topo_top_scoreboard (
     return hypotheses.size() == 1 ? int'(hypotheses[0].config_id) : -1;
   endfunction
 
-  function automatic int possible(int config_id);
-    foreach (hypotheses[n])
-      if (int'(hypotheses[n].config_id) == config_id)
-        return 1;
-    return 0;
-  endfunction
-
-  // Keep only the states that hold a configuration, when the scenario knows it
-  function automatic void settle(int config_id);
-    hypothesis_t survivors[$];
-    foreach (hypotheses[n])
-      if (int'(hypotheses[n].config_id) == config_id)
-        survivors.push_back(hypotheses[n]);
-    if (survivors.size() == 0) begin
-      fail($sformatf("configuration %0d expected, none of the possible states holds it", config_id));
-      return;
-    end
-    hypotheses = survivors;
-  endfunction
-
   // Snapshot bookkeeping
+
+  function automatic bit in_copy_window();
+    return snapshot_open && cycle >= snapshot_first && cycle <= snapshot_first + longint'(COPY_CYCLES);
+  endfunction
 
   function automatic counters_t totals(hypothesis_t h);
     return {h.rate_before, h.rate_after, 32'(dropped)};
@@ -574,15 +794,15 @@ module topo_top_scoreboard (
 
   // Counter of a snapshot register: rates before the prescaler 0 to 15, after it 16 to 31, dropped events 32
   function automatic int counter_index(logic [7:0] address);
-    if (address == ADDR_DROPPED_EVENTS)
+    if (address == DROPPED_EVENTS_ADDRESS)
       return 32;
-    return (address[7:4] == 4'h3 ? 16 : 0) + int'(address[3:0]);
+    return (address[7:4] == RATE_AFTER_ADDRESS[7:4] ? 16 : 0) + int'(address[3:0]);
   endfunction
 
   function automatic logic [7:0] counter_address(int index);
     if (index == 32)
-      return ADDR_DROPPED_EVENTS;
-    return index < 16 ? 8'(ADDR_RATE_BEFORE + index) : 8'(ADDR_RATE_AFTER + index - 16);
+      return DROPPED_EVENTS_ADDRESS;
+    return index < 16 ? 8'(RATE_BEFORE_ADDRESS + index) : 8'(RATE_AFTER_ADDRESS + index - 16);
   endfunction
 
   function automatic logic [31:0] counter(counters_t c, int index);
@@ -603,12 +823,10 @@ module topo_top_scoreboard (
     return used;
   endfunction
 
-  // Keep every new total while a snapshot command is open: the copy takes one of them
+  // Keep every new total of the copy window: the copy takes one of them
   function automatic void record();
     counters_t now;
     bit known;
-    if (!recording)
-      return;
     foreach (hypotheses[n]) begin
       now = totals(hypotheses[n]);
       known = 0;
@@ -620,7 +838,7 @@ module topo_top_scoreboard (
         history.push_back(now);
       else if (!history_full) begin
         history_full = 1;
-        fail($sformatf("more than %0d totals while a snapshot was open", MAX_HISTORY));
+        fail($sformatf("more than %0d totals in a snapshot's copy window", MAX_HISTORY));
       end
     end
   endfunction
@@ -667,21 +885,23 @@ module topo_top_scoreboard (
     copy_unknown = 0;
   endfunction
 
-  function automatic void snapshot_begin();
-    if (debug)
-      $display("events: snapshot requested in cycle %0d", cycle);
+  // A snapshot whose request rises at a known time: the copy falls in the cycle of the request's arrival in clk, the
+  // second clk edge after its rise, or in one of the 48 after it
+  function automatic void snapshot_begin(realtime request);
     settle_unknown_copy();
     history.delete();
     history_full = 0;
-    recording = 1;
+    snapshot_open = 1;
+    snapshot_first = edge_after(request) + 1;
     snapshot_resets = main_resets;
-    record();
+    if (debug)
+      $display("events: snapshot request at %0.3f ns, copy window from edge %0d", request, snapshot_first);
   endfunction
 
   // A done response: the copy was made. With a main reset since the request, it was made before the reset, which
   // cleared it, or after it, from zero, and the sequence bit tells which
   function automatic void snapshot_end();
-    recording = 0;
+    snapshot_open = 0;
     settle_unknown_copy();
     if (main_resets != snapshot_resets) begin
       sequence_then = 0;
@@ -689,13 +909,15 @@ module topo_top_scoreboard (
       copy_unknown = 1;
       return;
     end
+    if (history.size() == 0)
+      fail("snapshot answered done before its copy window");
     take_copy(0);
     copy_counted();
   endfunction
 
   // A time-out comes only through a main reset, and leaves no copy after it
   function automatic void snapshot_timed_out();
-    recording = 0;
+    snapshot_open = 0;
     if (main_resets == snapshot_resets) begin
       fail("snapshot timed out with no main reset since its request");
       snapshot_withdrawn();
@@ -706,7 +928,7 @@ module topo_top_scoreboard (
   function automatic void snapshot_withdrawn();
     if (debug)
       $display("events: snapshot withdrawn in cycle %0d", cycle);
-    recording = 0;
+    snapshot_open = 0;
     settle_unknown_copy();
     sequence_then = int'(copies[0].sequence_bit);
     foreach (copies[n])
@@ -741,8 +963,9 @@ module topo_top_scoreboard (
   // TILE_COUNT: NUM_TILES, the revision, and the sequence bit, which also settles a withdrawn snapshot
   function automatic void check_tile_count(logic [31:0] value, string what);
     copy_t kept[$];
-    if (value[15:8] != TOP_REVISION)
-      fail($sformatf("%s: TILE_COUNT %08x gives revision %0d, expected %0d", what, value, value[15:8], TOP_REVISION));
+    if (value[15:8] != TILE_COUNT_REVISION)
+      fail($sformatf("%s: TILE_COUNT %08x gives revision %0d, expected %0d", what, value, value[15:8],
+                     TILE_COUNT_REVISION));
     if (value[31:17] != 0)
       fail($sformatf("%s: TILE_COUNT %08x has bits above the sequence bit", what, value));
     foreach (copies[n])
@@ -765,7 +988,7 @@ module topo_top_scoreboard (
   function automatic void check_snapshot(logic [7:0] address, logic [31:0] value);
     copy_t kept[$];
     int index;
-    if (address == ADDR_TILE_COUNT) begin
+    if (address == TILE_COUNT_ADDRESS) begin
       check_tile_count(value, "TILE_COUNT read with the snapshot registers");
       return;
     end
@@ -801,7 +1024,7 @@ module topo_top_scoreboard (
   endfunction
 
   // With events drained after a snapshot: the intervals read add up to the counts since the main reset, for every
-  // register read after every copy
+  // register read after every copy. Returns the registers whose sums match
   function automatic int check_accounts(string what);
     int checked;
     bit matched;
@@ -817,7 +1040,8 @@ module topo_top_scoreboard (
       if (!matched)
         fail($sformatf("%s: the intervals read of register %02x add up to %0d, but %0d were counted", what,
                        counter_address(index), counter(read_total, index), counter(totals(hypotheses[0]), index)));
-      checked++;
+      else
+        checked++;
     end
     return checked;
   endfunction
