@@ -309,3 +309,36 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/revision_bit.patch"
 fails = "bench"
+
+# Faults that the testbench's own figures and the cases of a main reset, a request's arrival and the responses must catch
+[[fault]]
+patch = "tests/faults/handshake_timeout_256.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/addresses_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/top_output_stage.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/cancel_outcome.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/armed_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ignored_counted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/decision_lost.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/refusal_status.patch"
+fails = "bench"
