@@ -12,8 +12,9 @@ JOBS = [
     ("model", "python3 model/topo_model.py"),
     ("tables", "python3 model/tables.py build/ci/tables && diff -q build/ci/tables/topo_cosh_rom.sv rtl/topo_cosh_rom.sv && diff -q build/ci/tables/topo_cos_rom.sv rtl/topo_cos_rom.sv"),
     ("lock", "signoff lock"),
-    ("tile-function", "signoff run signoff/topo_tile.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_tile -j 3"),
-    ("top-function", "signoff run signoff/topo_top.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_top -j 5"),
+    ("tile-function", "signoff run signoff/topo_tile.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_tile -j 3"),
+    ("top-function", "signoff run signoff/topo_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 9"),
+    ("top-faults", "signoff run signoff/topo_top.toml --only faults --out build/signoff/ci_top_faults -j 5"),
     ("flow", "make --no-print-directory ci-flow"),
 ]
 
