@@ -599,3 +599,87 @@ fixed in the order of work. W6 to W9 are the points that started it.
        which then changes nothing, and the repair aims 5 ps past the
        margin. Hold on the bound at FF is +5.1 ps in the top.
      - ``reports/9_eco.changes.rpt``; ``make crosstalk``
+
+Release 1.7 review
+------------------
+
+Before the next physical job the testbenches were read against the
+interface specification, the requirements and the record of the top's
+testbench, as a block owner reads them before hand-off, in one round.
+Release 1.7 changes no mask. The specification states the cases that the
+findings showed to be open, and both testbenches were rewritten from it
+(``runs/bench-top-3.rst``, ``runs/bench-tile-1.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R25
+     - Both testbenches import the RTL's package and check latency,
+       spacing, the hand-shake time-out and the top's register addresses
+       against its constants. A package with a time-out of 256, swapped
+       ``DROPPED_EVENTS`` and ``TILE_COUNT`` addresses, or an added output
+       stage with the top's latency at 65 (the tile's at 57) passes every
+       check.
+     - high
+     - Both testbenches hold their own figures, typed from the
+       specification's tables, and import nothing from the RTL.
+     - faults ``handshake_timeout_256``, ``addresses_swapped``,
+       ``top_output_stage``, ``tile_output_stage``; every run of both
+       levels
+   * - R26
+     - Only one of nine main resets in a commit waits for its response, the
+       others being followed by a ring reset. A request that reaches
+       ``clk`` after the reset ends is armed and ends done, against the
+       specification's "the commit ends with error and time-out".
+     - high
+     - The specification gives the three outcomes, decided by the reset's
+       cycle 2, as a correction from release 1.0 ("A main reset during a
+       commit"). A main reset is swept through every ``clk`` cycle of the
+       request's crossing and of the applied flag's, with no ring reset,
+       checking each response, its status, data and cycle, and the
+       configuration that the next events take.
+     - ``top:reset_main`` (request trials −3 to 3, flag trials −2 to 12);
+       fault ``cancel_outcome``
+   * - R27
+     - The scoreboard lets any event switch while a commit is open and a
+       snapshot copy any total from its command to its response, so an
+       apply unit that arms one event late passes.
+     - medium
+     - The specification bounds a request's arrival in ``clk`` from the
+       ``ring_clk`` edge that samples the command's last byte ("Arrival of
+       a request in ``clk``"). The scoreboard requires the first event
+       accepted after the arrival to take the tag, and none before it, and
+       a copy from the arrival to 48 cycles after it.
+     - ``top:commit`` (events at the bound, one event after the events
+       stopped); fault ``armed_late``
+   * - R28
+     - No snapshot reads ``DROPPED_EVENTS`` after the events of cycles 0 to
+       3 after a main reset, and the decisions due in the first two cycles
+       after the fall are optional, so an input stage that counts four drops
+       a reset, or a result stage that loses the second decision, passes.
+     - medium
+     - The specification states that the decisions of the first two edges
+       after the fall appear and none after, and that the events from the
+       fall to cycle 3 leave no decision and no count. Both are required.
+     - ``top:resets`` (events in every cycle of a main reset, then a
+       snapshot; resets one, two and three edges before a decision);
+       faults ``ignored_counted``, ``decision_lost``
+   * - R29
+     - A case line prints its pass text after a failed check, the interval
+       check counts registers that failed, lines print before their checks,
+       checks compare the scoreboard with a state the scenario forced,
+       status compares mask bit 0 (0x03 passes for 0x02), and refused and
+       busy data is unchecked.
+     - medium
+     - Case lines give their own errors and say FAIL, after their checks;
+       forced states became per-event checks of the configuration; status
+       bytes are compared exactly and the data of refused and busy
+       responses is checked. The tile's report lines were given the same
+       form.
+     - every run of both levels; fault ``refusal_status``
