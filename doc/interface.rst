@@ -602,10 +602,11 @@ Main reset                                      Outcome
 ends before the request arrives: the request    the commit goes on as without the reset; it tags the
 rises after the edge of cycle 2                 first event accepted after its arrival and ends with
                                                 done, and that event takes the new configuration
-comes while the request is in ``clk``, before   no event is tagged, and a tagged event is flushed; the
-the tagged event's decision leaves, or ends     commit ends with error and time-out in ``ring_clk``
-after the request rose but before the edge of   cycle *R* + 522, and the new configuration takes no
-cycle 2                                         effect
+comes while the request is in ``clk``, before   no event is tagged after the reset, and a tagged event
+the tagged event's decision leaves, or ends     is flushed unless its decision is due at the first or
+after the request rose but before the edge of   second edge after the fall, when it appears in the new
+cycle 2                                         configuration; the commit ends with error and time-out
+                                                in ``ring_clk`` cycle *R* + 522
 comes after the tagged event's decision, while  the flag is cleared at the third ``clk`` edge after
 the applied flag crosses back                   ``rst_n`` falls; the commit ends with done if a
                                                 ``ring_clk`` edge sampled the flag before that, and with
