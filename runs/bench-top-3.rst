@@ -332,6 +332,34 @@ busy, and "Tile registers" lets a tile assume that no shadow changes from
 the request to the last copy, so no test of either level can reach them
 within the specification.
 
+Netlists and the whole sign-off
+-------------------------------
+
+Sign-off's ``gatesim`` ran the new testbench on the top's synthesized and
+final netlists of the working build (``--only design,gatesim``), every run
+from three random starts and from all ones, and again in the clean run
+``signoff-8`` on the same netlists:
+
+::
+
+    PASS  gatesim      16 of 16 items passed, 304 s      (working build)
+    PASS  gatesim      16 of 16 items passed, 886 s      (signoff-8)
+
+In ``signoff-8`` the whole sign-off of the top ran the testbench, its
+coverage and mutants and all thirteen faults, with the figures above:
+
+::
+
+    PASS  bench        12 of 12 items passed, 512 s
+    PASS  coverage     3 of 3 items passed, 980 s
+    PASS  mutants      2 of 2 items passed, 2042 s
+    PASS  faults       13 of 13 items passed, 617 s
+    figures: bench_latency_cycles=64 bench_latency_spread_cycles=0 bench_event_interval_cycles=24
+
+Sign-off named, for each fault, the same run and first ERROR as the table
+above (``runs/signoff-8.rst``). The power check took the workload run's
+activity, which is unchanged, and gave release 1.6's 119.5 mW.
+
 Not covered
 -----------
 
