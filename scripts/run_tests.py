@@ -14,7 +14,7 @@ JOBS = [
     ("lock", "signoff lock"),
     ("tile-function", "signoff run signoff/topo_tile.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_tile -j 3"),
     ("top-function", "signoff run signoff/topo_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top -j 9"),
-    ("top-faults", "signoff run signoff/topo_top.toml --only faults --out build/signoff/ci_top_faults -j 13"),
+    ("top-faults", "signoff run signoff/topo_top.toml --only faults --out build/signoff/ci_top_faults -j 5"),
     ("flow", "make --no-print-directory ci-flow"),
 ]
 
