@@ -1,6 +1,78 @@
 Releases
 ========
 
+1.7
+---
+
+Release 1.7 is commit e058f05: release 1.6's layouts, rebuilt byte for
+byte by the clean-checkout run ``signoff-8`` (``runs/signoff-8.rst``) from
+the same frozen RTL (the tile's of commit d672826 and the top's of commit
+20f94c7) and flow, and released by ``signoff run signoff/NAME.toml
+--release`` at both levels on those layouts. It changes no mask. It
+corrects the interface specification and rewrites both testbenches from
+it, so that they judge every later release by the specification's own
+figures.
+
+What changed against 1.6:
+
+* the interface specification bounds the arrival of a commit's or
+  snapshot's request in ``clk`` from the ``ring_clk`` edge that samples the
+  command's last byte, gives the cycle of a time-out's response, states
+  which decisions still appear after ``rst_n`` falls, and gives the three
+  outcomes of a main reset during a commit;
+* both testbenches hold their own figures, typed from the specification,
+  and import nothing from the RTL;
+* the top's testbench sweeps a main reset through every ``clk`` cycle of a
+  commit's request crossing and of its applied flag's crossing back, bounds
+  a commit's tag and a snapshot's copy by the request's arrival, requires
+  the decisions of the first two edges after the fall, and reads
+  ``DROPPED_EVENTS`` after events in every cycle of a main reset; its case
+  lines give their own errors;
+* nine new faults, eight of the top and one of the tile, which the
+  testbenches must catch, all run in CI.
+
+Correction of the specification, for every release from 1.0: a main reset
+during a commit does not always end it with error and time-out. A commit
+whose request reaches ``clk`` after the reset ends with done, and its
+tagged event takes the new configuration. One whose request was in ``clk``
+before its tagged event's decision left ends with error and time-out. A
+reset while the applied flag crosses back ends it with done or with error
+and time-out, and in both cases the reset has put the reset configuration
+back. A host must commit again after any main reset that may have met its
+commit (the integration guide, "Resets"). No RTL changed,
+since the RTL of every release behaves so.
+
+============ ======================= ==========================================
+Level        Release verdict         Sign-off figures, equal to 1.6's
+============ ======================= ==========================================
+topo_tile    SIGNOFF PASS, release   setup +61.7 ps, hold +11.0 ps, 7.29 mW,
+                                     coverage 99.92% of lines, mutants 30 of
+                                     30 and 20 of 20, fault 1 of 1
+topo_top     SIGNOFF PASS, release   setup +64.1 ps, hold +10.0 ps, 119.5 mW,
+                                     coverage 99.69% of lines and 99.39% of
+                                     branches (99.19%), mutants 30 of 30 and
+                                     18 of 20, faults 13 of 13
+============ ======================= ==========================================
+
+For integration, nothing changed: the views, pins, timing and power are
+release 1.6's, and the hand-off of release 1.6 stands. What the host was
+told of a main reset during a commit changed, as above.
+
+Known weaknesses:
+
+* the testbenches take the expected results, ring bytes and event times
+  from the reference model, which holds the same latency and spacing, so a
+  fault that the model shares with the RTL passes;
+* the applied flag's edge is not in the specification, so the top's flag
+  sweep allows it three ``clk`` cycles after the decision and wants the
+  done response within five ``ring_clk`` cycles;
+* a snapshot across a main reset is judged loosely, by the sequence bit
+  rather than the reset's cycle 2, and the copy check admits any total of
+  the 49-cycle window rather than the first cycle with no change;
+* a commit whose tagged event is still in flight at the withdrawal is not
+  run, and the packet time-out cannot be reached at the top;
+* release 1.6's weaknesses remain, since no layout changed.
+
 1.6
 ---
 

@@ -483,6 +483,46 @@ give the causes and fixes.
      -
      - 0 (deck: 0)
      - both SIGNOFF PASS, release
+   * - ``bench-tile-1``
+     - 27bed7b
+     - tile
+     - testbench with the specification's own figures
+     -
+     -
+     -
+     -
+     -
+     - fault ``tile_output_stage`` caught (passed the earlier testbench); 30 of 30 mutants, 20 of 20 control
+   * - ``bench-top-3``
+     - 09f07f5
+     - top
+     - testbench of the release 1.7 specification
+     -
+     -
+     -
+     -
+     -
+     - 13 of 13 faults caught (the earlier testbench passed 7 of the 8 new); all runs 31.8 s
+   * - ``signoff-8``
+     - e058f05
+     - tile, top
+     - clean checkout to sign-off, crosstalk bound and own checks
+     - tile +61.7, top +64.1; bound tile +5.1, top +11.8, flat +4.8
+     - 0
+     - tile +11.0, top +10.0 (sign-off); bound tile +10.2, top +5.1, flat +5.1
+     -
+     - 0 (deck: 0)
+     - both SIGNOFF PASS, exit 0 in 58 min 26 s; layouts byte for byte release 1.6's; 14 of 14 faults caught
+   * - ``release-1.7``
+     - e058f05
+     - tile, top
+     - ``--release`` on ``signoff-8``'s layouts
+     - tile +61.7, top +64.1
+     - 0
+     - tile +11.0, top +10.0
+     -
+     - 0 (deck: 0)
+     - both SIGNOFF PASS, release; the top's first attempt at ``-j 10`` killed out of memory in its faults
 
 Records
 -------
@@ -530,3 +570,10 @@ Records
   builds of release 1.6.
 * ``runs/signoff-7.rst``: the clean-checkout sign-off of release 1.6, its
   figures against release 1.5 and the release runs.
+* ``runs/bench-tile-1.rst``: the tile's testbench with the specification's
+  own figures, and its fault.
+* ``runs/bench-top-3.rst``: the top's testbench rewritten from release
+  1.7's specification, its sweeps of a main reset, its faults, coverage and
+  mutants.
+* ``runs/signoff-8.rst``: the clean-checkout sign-off of release 1.7, which
+  rebuilt release 1.6's layouts byte for byte, and the release runs.
