@@ -86,14 +86,20 @@ SPARE_CHECK = $(PYTHON) scripts/check_spares.py
 SPARE_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 FINAL_TILE_LEF ?= build/tile/topo_tile.lef
 
-.PHONY: final-checks final-checks-tile final-checks-top
+.PHONY: final-checks final-checks-tile final-checks-top reset-x-tile-final reset-x-top-final
 .PHONY: final-floorplan-tile final-slices-tile final-vt-share-tile final-floorplan-top final-vt-share-top
 .PHONY: final-clock-rule-tile final-clock-rule-top final-spares-tile final-spares-top final-pins-top
 
 final-checks: final-checks-tile final-checks-top
 
 # Tile
-final-checks-tile: final-floorplan-tile final-slices-tile final-vt-share-tile final-clock-rule-tile final-spares-tile
+final-checks-tile: reset-x-tile-final final-floorplan-tile final-slices-tile final-vt-share-tile final-clock-rule-tile \
+  final-spares-tile
+
+# The four-state reset check on the netlist that goes to GDS
+reset-x-tile-final:
+	$(RESET_X) --design $(TILE_DESIGN) --netlist $(FINAL_TILE_NETLIST) --control $(TILE_CONTROLS) \
+	  --work $(CHECKS_DIR)/reset_x_tile_final
 
 final-floorplan-tile:
 	$(PYTHON) scripts/check_floorplan.py --level topo_tile --def $(FINAL_TILE_DEF) --final \
@@ -115,7 +121,13 @@ final-spares-tile:
 	  --lef $(SPARE_LEFS) --report $(FINAL_TILE_REPORTS)/final_spares.rpt
 
 # Top
-final-checks-top: final-floorplan-top final-vt-share-top final-clock-rule-top final-spares-top final-pins-top
+final-checks-top: reset-x-top-final final-floorplan-top final-vt-share-top final-clock-rule-top final-spares-top \
+  final-pins-top
+
+# The four-state reset check on the top's final netlist, with the tile's final netlist as its blocks
+reset-x-top-final:
+	$(RESET_X) --design $(TOP_DESIGN) --netlist $(FINAL_TOP_NETLIST) --blocks $(FINAL_TILE_NETLIST) \
+	  --control $(TOP_CONTROLS) $(TOP_IDLE) --work $(CHECKS_DIR)/reset_x_top_final
 
 final-floorplan-top:
 	$(PYTHON) scripts/check_floorplan.py --level topo_top --def $(FINAL_TOP_DEF) --final \

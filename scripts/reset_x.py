@@ -149,7 +149,7 @@ def main():
 
     # Gather the sources
     if args.netlist:
-        level = "netlist"
+        level = f"netlist {args.netlist}"
         say(TAG, f"reading {args.netlist}")
         modules = read_netlist([args.netlist])
         if top not in modules:
