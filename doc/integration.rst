@@ -199,9 +199,11 @@ asynchronous to each other, and you need no phase relation between them.
 Each crossing inside passes a synchronizer or carries data held still by a
 synchronized handshake, and the constraints bound the crossing paths to one
 ``clk`` period. The testbench verified the handshakes with the periods of
-the table below only, and the nine-cycle bound after a ring reset in the
-interface specification counts on ``clk`` being much the faster clock. Do
-not run ``ring_clk`` faster than 100 MHz.
+the table below only. After a ring reset, the interface specification has
+a tagged event's copies end within 67 ``clk`` cycles of the reset's first
+``ring_clk`` edge, before the first command can write a shadow 13
+``ring_clk`` cycles after it, which counts on ``clk`` being more than 5.2
+times as fast as ``ring_clk``. Do not run ``ring_clk`` faster than 100 MHz.
 
 ========== ========================== ================ ================
 Clock      Variable                   func (ps)        shift (ps)
@@ -412,7 +414,7 @@ Status  Meaning
 ======= ===========================================================================
 0x01    done
 0x02    refused by the master (bad target, unknown op, unknown or read-only top
-        address), answered at once
+        address)
 0x03    executed by a tile, which found the address or op unknown
 0x04    busy, not executed
 0x0A    error and time-out
@@ -420,8 +422,11 @@ Status  Meaning
 
 A write or read to a tile travels round the ring as a packet. If it has not
 returned 64 ``ring_clk`` cycles after its first byte left, the master
-answers with 0x0A and discards a late return. Reads and writes of the top's
-registers are answered at once.
+answers with 0x0A and discards a late return. Counted from the
+``ring_clk`` edge that samples the command's last byte, the response's first
+byte comes 4 cycles later for reads and writes of the top's registers and
+for every refusal with 0x02, and 14 + 2 · ``NUM_TILES`` cycles later (46
+with 16 tiles) for a tile's read or write and a broadcast write.
 
 A new configuration takes effect with a commit. You write the shadows of
 the tiles and of the top, then send commit (op 0x04). The next accepted
@@ -439,7 +444,8 @@ the dropped-event counter for reading in the same way, with a
 
 A command cut short by ``ring_cmd_valid`` falling, a dropped third command
 and a command ended by a ring reset get no response, so your host needs a
-time-out for them. The sections "Commit" and "Requests that meet" of the
+time-out for them. A ring reset also cuts short a response that has begun,
+so discard one of fewer than eight bytes. The sections "Commit" and "Requests that meet" of the
 interface specification give the remaining cases.
 
 Events must be at least 24 ``clk`` cycles apart. The block drops a closer

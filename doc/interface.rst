@@ -336,8 +336,9 @@ For each accepted event and each tile slot *k* below ``NUM_TILES``:
 
 A snapshot copies the 32 rate counters and the dropped-event counter into
 snapshot registers, which the host reads. The copy is made in the first
-``clk`` cycle after the request arrives in which no counter changes, so it
-completes whether or not events arrive. That cycle is the copy cycle.
+``clk`` cycle, from the one that begins at the arrival edge, in which no
+counter changes, so it completes whether or not events arrive. That cycle
+is the copy cycle.
 
 From release 1.5 (revision 1 in ``TILE_COUNT``), the snapshot also clears
 the 33 counters that it copies, in the copy cycle, and toggles the snapshot
@@ -354,8 +355,9 @@ These cases give revision 1's snapshot at its limits. The copy cycle is the
 cycle in which the copy condition holds (the request has arrived in
 ``clk``, it was not pending across a main reset, it has not yet been
 copied, and no counter changes). At the edge that ends it, the snapshot
-registers load the counters, every counter loads zero and the sequence bit
-toggles.
+registers load the counters, every counter loads zero, the sequence bit
+toggles and the done level rises. The done response follows by the rule of
+"Commit" for levels that cross back.
 
 * An event counted in the cycle after the copy cycle adds one to the
   cleared counter, so it is in the next snapshot and not in this one. No
@@ -371,11 +373,12 @@ toggles.
   toggled, and the snapshot registers hold the interval until the next copy
   or main reset. A copy can come at most three ``clk`` cycles after the
   master drops the request, and the host's first command after a ring reset
-  starts at least four ``ring_clk`` cycles later.
+  starts at least three ``ring_clk`` cycles later.
 * A snapshot times out (error and time-out after 512 ``ring_clk`` cycles)
-  only through a main reset while ``clk`` runs. A dropped event changes a
-  counter in the cycle after its ``obj_valid`` and an accepted event's
-  trigger 63 cycles after it, and accepted events are at least 24 cycles
+  only through a main reset while ``clk`` runs. For an ``obj_valid``
+  sampled at edge *c*, a drop is loaded into the dropped-event counter at
+  edge *c* + 2, and an accepted event's trigger into the rate counters at
+  edge *c* + 64, with its decision. Accepted events are at least 24 cycles
   apart, so no input allowed here makes the counters change in more than 48
   cycles in a row. A copy cycle comes within 49 cycles of the request's
   arrival in ``clk`` ("Arrival of a request in ``clk``"), far inside the
@@ -392,12 +395,11 @@ toggles.
   a time-out's withdrawal no copy can be made, since the request falls
   and the master answers only once the done level is clear and four more
   ``ring_clk`` cycles have passed.
-* A main reset that reaches the counters in the copy cycle wins: every
-  counter, snapshot register and the sequence bit are zero after it, and the
-  snapshot times out. If the copy cycle is the cycle before, the copy is
-  made and then cleared by the reset, and the snapshot ends with done or
-  with a time-out, depending on whether the done level crossed before the
-  reset cleared it. After a main reset, the snapshot registers and the
+* From the second ``clk`` edge after ``rst_n`` falls no copy is made and
+  the done level is clear, so a copy at the first edge after the fall is
+  the last one. The reset clears the counters, the snapshot registers and
+  the sequence bit at the third edge, so such a copy ends as one after the
+  copy cycle, above. After a main reset, the snapshot registers and the
   sequence bit are zero until the next copy.
 * The sequence bit is zero after a main reset and keeps its value over a
   ring reset. A host must not count its toggles across a main reset, since
@@ -425,7 +427,7 @@ Top registers
 
 Host commands addressed to target 0x80 reach these registers. Configuration
 registers have a shadow and an active copy like the tiles'; the others are
-read-only.
+read-only. Bits not listed read as zero and are ignored on a write.
 
 ======== ================= ===== ========================================================
 Address  Name              Kind  Fields
@@ -445,6 +447,11 @@ release 1.5. From revision 1 the snapshot registers hold the counts since
 the copy before, and ``TILE_COUNT[16]`` is the snapshot sequence bit, which
 toggles at every copy; up to revision 0 they hold the free-running counts,
 and bit 16 is zero.
+
+With ``NUM_TILES`` below 16, the registers and fields of slots
+``NUM_TILES`` to 15 exist but act on nothing: those in ``TRIGGER_MASK_r``
+and ``PRESCALE_k`` read back what was written, and ``RATE_BEFORE_k`` and
+``RATE_AFTER_k`` read zero.
 
 A main reset sets the active configuration to A = collection 0, B =
 collection 1, every mask and every prescale factor to zero, and the
@@ -473,7 +480,13 @@ The master holds one command at a time and answers every command it
 receives with exactly one response, which repeats bytes 0 to 2 of the
 command. A read's response carries the register's value when its status is
 done, and zero otherwise. A write's response carries the written data,
-except a busy one. Busy, commit and snapshot responses carry zero data.
+except a busy one. Busy, commit, snapshot and unknown-op responses carry
+zero data.
+
+Edge *R* of a command is the ``ring_clk`` edge that samples its last byte.
+A response byte is in the cycle of the edge that drives it, as "Clocks,
+cycles and latency" gives. Two responses are always separated by at least
+one idle ``ring_clk`` cycle.
 
 The status byte of a response takes these values:
 
@@ -497,14 +510,20 @@ and every tile executes it. A target at or above ``NUM_TILES`` other than
   response's status is the returned packet's. A packet that has not returned
   64 ``ring_clk`` cycles after its first byte left is answered with error and
   time-out, and a late return is discarded.
+* The response to a tile read, tile write or broadcast write has its first
+  byte in cycle *R* + 14 + 2 · ``NUM_TILES`` (*R* + 46 with 16 tiles), since
+  each tile adds two ``ring_clk`` cycles from its ring input to the next one.
 * A target at or above ``NUM_TILES`` (other than 0x80), or an unknown op, is
-  answered at once with status 0x02.
-* Reads and writes of the top's registers are answered at once.
+  answered with status 0x02.
+* Reads and writes of the top's registers, and every refusal with 0x02,
+  have the response's first byte in cycle *R* + 4.
 * A command whose first byte arrives while an earlier command is still
   outstanding (its response not yet begun) is not executed. It is answered
-  with the busy status once the earlier response has ended. A third command
-  in that time is dropped without a response. The host must wait for each
-  response before it sends the next command.
+  with the busy status once the earlier response has ended: the busy
+  answer's first byte is in cycle *R* + 3 of the busy command or, if that
+  response has not ended by then, in the second cycle after its last byte.
+  A third command in that time is dropped without a response. The host must
+  wait for each response before it sends the next command.
 * A command cut short by ``ring_cmd_valid`` falling is discarded without a
   response.
 
@@ -523,8 +542,17 @@ with one event:
    collection select is copied at the selection stage with that event. The
    masks and prescale factors are copied, and the prescaler counts cleared,
    when its results reach them. The tiles copy as above.
-4. When the tagged event's decision leaves the top, an applied flag crosses
-   back, and the master answers the commit with done.
+4. When the tagged event's decision leaves the top at ``clk`` edge *D*, the
+   edge that loads ``decision_valid`` for it, the applied flag rises at edge
+   *D* + 2 and crosses back, and the master answers the commit with done.
+
+Every level that crosses back to ``ring_clk`` (the applied flag, the
+``clk`` side's report that it is clear, a snapshot's done level) follows
+one rule: a level that the ``clk`` side changes at ``clk`` edge *k* is
+sampled by the master at the first ``ring_clk`` edge after *k*, and the
+response that it releases has its first byte three ``ring_clk`` edges
+later (one edge more in silicon, when the synchronizer's first stage goes
+metastable).
 
 If the applied flag has not returned 512 ``ring_clk`` cycles after the
 request, the master withdraws the request. The ``clk`` side then drops the
@@ -538,7 +566,12 @@ edges from edge *R*, the edge that samples the command's last byte, the
 master withdraws the request at edge *R* + 516, 512 cycles after it raised
 it. When the ``clk`` side is clear by then, which it is unless a tagged
 event is still in flight, the time-out response's first byte is in
-``ring_clk`` cycle *R* + 522.
+``ring_clk`` cycle *R* + 522. The withdrawal reaches ``clk`` as a request
+does: an event sampled one or more ``clk`` edges after the second ``clk``
+edge after *R* + 516 (the third in silicon) is never tagged. When a tagged
+event is still in flight at the withdrawal, the ``clk`` side reports that
+it is clear at edge *D* + 3, and the time-out response follows by the rule
+above, never before cycle *R* + 522.
 
 A snapshot (op 0x05) works the same way with its own request and
 acknowledge: the master answers done once the snapshot has been taken, or
@@ -636,8 +669,9 @@ top ``rst_n``         topo_top    every ``clk`` register of the top and    2 ``c
                                   the tiles, through the reset tree; the
                                   counters, snapshot registers and
                                   sequence bit to zero
-top ``ring_rst_n``    topo_top    the master and every ring node, through  2 ``ring_clk``
-                                  the reset tree                           cycles
+top ``ring_rst_n``    topo_top    the master, through the synchronizer,    2 ``ring_clk``
+                                  and every ring node, through the reset   cycles
+                                  tree
 ===================== =========== ======================================== ================
 
 A reset of one clock domain alone leaves the other domain running.
@@ -651,14 +685,16 @@ shadow register is reset by either.
 
 At the top, each reset is asserted asynchronously into a two-stage
 synchronizer and released through it, then passes a registered reset tree
-of two stages to the tiles and to the top's own units, which all leave
-reset on the same edge. Counting the first edge that samples ``rst_n`` high
+of two stages to the tiles and to the top's own units. The main reset's
+units and tiles all leave reset on the same edge. The ring master takes the
+ring reset from the synchronizer's output, two ``ring_clk`` edges ahead of
+the ring nodes, which take the tree. Counting the first edge that samples ``rst_n`` high
 as cycle 0, events in cycles 0 to 3 are ignored without being counted as
 dropped, and the first event that can be accepted is in cycle 4. An event accepted then reaches tiles that are
-out of reset. The ring master accepts no host command while its reset is
-asserted and in the first cycle after it ends; the first command may start in
-the second cycle after ``ring_rst_n`` rises. A command whose first byte comes
-in the first cycle is taken as cut short, and gets no response.
+out of reset. Counting the first ``ring_clk`` edge that samples
+``ring_rst_n`` high as cycle 0, a command whose first byte is in cycle 0 is
+taken as cut short and gets no response, and the first command may start
+in cycle 1.
 
 A main reset alone:
 
@@ -688,14 +724,17 @@ A main reset alone:
 A ring reset alone:
 
 * ends the command in progress without a response, and clears every ring
-  node, losing the packets on the ring;
-* withdraws a pending apply request once the reset has passed the ring
-  domain's synchronizer and tree and the request has crossed into ``clk``.
-  Until then, and at most until nine ``ring_clk`` cycles after
-  ``ring_rst_n`` rises, an event may still be tagged. The first command after
-  the reset cannot change a shadow before that. An event already tagged
-  completes its copies, in the tiles and in the top, since no shadow is
-  reset. No applied flag is reported for it;
+  node, losing the packets on the ring. ``ring_rsp_valid`` falls at the
+  first ``ring_clk`` edge after ``ring_rst_n`` falls, so the host can see a
+  response shorter than eight bytes;
+* withdraws a pending apply request: the master drops the request at the
+  first ``ring_clk`` edge after ``ring_rst_n`` falls, and an event sampled
+  at or after the third ``clk`` edge after that ``ring_clk`` edge (the
+  fourth in silicon) is never tagged. A tagged event's copies therefore end
+  within 67 ``clk`` cycles (63 ns) of that edge, before the first command
+  after the release can write a shadow, at least 13 ``ring_clk`` cycles
+  after it. An event already tagged completes its copies, in the tiles and
+  in the top, since no shadow is reset. No applied flag is reported for it;
 * withdraws a pending snapshot request. From release 1.5 a copy made before
   the withdrawal reaches ``clk`` has cleared the counters and toggled the
   sequence bit, which the ring reset leaves as they are;
@@ -731,8 +770,8 @@ a ring reset before the copy                    no response; nothing copied or c
 a ring reset after the copy                     no response; the copy made, the counters cleared, the
                                                 sequence bit toggled
 a main reset ending before the request arrives  the copy of the counts since the reset, done
-a main reset after the request, before or in    no copy; the snapshot ends with error and time-out
-the copy cycle
-a main reset after the copy                     counters, snapshot registers and sequence bit zero; done
-                                                or error and time-out
+a main reset after the request, with no copy by no copy; the snapshot ends with error and time-out
+the first ``clk`` edge after the fall
+a main reset after the copy, or with the copy   counters, snapshot registers and sequence bit zero; done
+at the first ``clk`` edge after the fall        or error and time-out
 =============================================== ===========================================================
