@@ -577,3 +577,6 @@ Records
   mutants.
 * ``runs/signoff-8.rst``: the clean-checkout sign-off of release 1.7, which
   rebuilt release 1.6's layouts byte for byte, and the release runs.
+* ``runs/interface-1.rst``: the response times, handshake edges and reset
+  windows that release 1.8 states in the interface specification, read
+  from the RTL and seen in a probe at 16 and 12 tiles.
