@@ -4,8 +4,9 @@ Clean-checkout sign-off
 ``make signoff`` was run from a fresh clone with an empty ``build/`` folder,
 at ``FLOW_THREADS=8`` and 8 sign-off threads, in the background. It builds
 both levels from the RTL to GDS, signs each off, runs flat timing across the
-levels, the scan shift and four-state reset checks on the final netlists,
-and the floorplan, slice and Vt checks on the final layouts.
+levels, the scan shift check on the final netlists and the four-state reset
+check on the RTL and the synthesized netlists, and the floorplan, slice and
+Vt checks on the final layouts.
 
 Attempts
 --------

@@ -4,13 +4,13 @@ Clean-checkout sign-off 2 (release 1.1)
 ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8 TOP_SIGNOFF_THREADS=8`` was
 run from a fresh clone at commit b9f3da8 with an empty ``build/`` folder,
 with a CI run of ``.ci/run`` beside it for its first 14 minutes. It built
-both levels from the RTL to GDS, signed each off, ran flat timing across
-the levels, the scan shift and four-state reset checks on the final
-netlists, and the floorplan, slice and Vt checks on the final layouts. It
-ended with exit 0 after 39 min 1 s. Its final DEFs, netlists and tile views
-are byte for byte those of the working build that renewed
-``runs/signoff.csv`` (the ``--record`` runs of both levels at 8 threads),
-so the record fits them.
+both levels from the RTL to GDS, signed each off, ran flat timing across the
+levels, the scan shift check on the final netlists and the four-state reset
+check on the RTL and the synthesized netlists, and the floorplan, slice and
+Vt checks on the final layouts. It ended with exit 0 after 39 min 1 s. Its
+final DEFs, netlists and tile views are byte for byte those of the working
+build that renewed ``runs/signoff.csv`` (the ``--record`` runs of both
+levels at 8 threads), so the record fits them.
 
 ::
 
@@ -20,7 +20,7 @@ so the record fits them.
     timing of flat: FF setup wns 274.1 tns 0.0 hold wns 12.6 tns 0.0
     scan_shift: topo_tile PASS, 16 chains and 4356 scan flops shifted
     scan_shift: topo_top PASS, 16 chains and 76354 scan flops shifted
-    reset_x: topo_top netlist PASS, 3 control outputs known after reset
+    reset_x: topo_top netlist PASS, 3 control outputs known after reset    (synthesized netlists)
     check: pass, utilization 57.6% (cells, taps and macros over the core), target 58% +- 1
 
 Before it, the record runs in the working build gave two failures that

@@ -2,14 +2,15 @@ Clean-checkout sign-off 3 (release 1.2)
 =======================================
 
 ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8 TOP_SIGNOFF_THREADS=8`` was
-run from a fresh clone at commit 7d7a1a3 with an empty ``build/`` folder.
-It built both levels from the RTL to GDS, signed each off, ran flat timing
+run from a fresh clone at commit 7d7a1a3 with an empty ``build/`` folder. It
+built both levels from the RTL to GDS, signed each off, ran flat timing
 across the levels, the crosstalk bound of both levels and flat, the scan
-shift and four-state reset checks on the final netlists, and the
-floorplan, slice, Vt and clock rule checks on the final layouts. It ended
-with exit 0 after 45 min 59 s. Its final DEFs are byte for byte those of the working
-build whose ``--record`` runs renewed ``runs/signoff.csv`` at commit
-9112948, so the record fits them.
+shift check on the final netlists and the four-state reset check on the RTL
+and the synthesized netlists, and the floorplan, slice, Vt and clock rule
+checks on the final layouts. It ended with exit 0 after 45 min 59 s. Its
+final DEFs are byte for byte those of the working build whose ``--record``
+runs renewed ``runs/signoff.csv`` at commit 9112948, so the record fits
+them.
 
 ::
 
@@ -20,7 +21,7 @@ build whose ``--record`` runs renewed ``runs/signoff.csv`` at commit
     result: PASS, hold at least 0 on the bound everywhere    (tile, top and flat)
     scan_shift: topo_tile PASS, 16 chains and 4356 scan flops shifted
     scan_shift: topo_top PASS, 16 chains and 76354 scan flops shifted
-    reset_x: topo_top netlist PASS, 3 control outputs known after reset
+    reset_x: topo_top netlist PASS, 3 control outputs known after reset    (synthesized netlists)
     check: pass, utilization 58.8% (cells, taps and macros over the core), target 58% +- 1
     pass, 264 of 264 clock nets carry clock_double_spacing
     pass, 810 of 810 clock nets carry clock_double_spacing

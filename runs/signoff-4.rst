@@ -2,15 +2,15 @@ Clean-checkout sign-off 4 (release 1.3)
 =======================================
 
 ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8 TOP_SIGNOFF_THREADS=8`` was
-run from a fresh clone at commit 0090857 with an empty ``build/`` folder.
-It built both levels from the RTL to GDS, signed each off, ran flat timing
+run from a fresh clone at commit 0090857 with an empty ``build/`` folder. It
+built both levels from the RTL to GDS, signed each off, ran flat timing
 across the levels, the crosstalk bound of both levels and flat, the scan
-shift and four-state reset checks on the final netlists, and the
-floorplan, slice, Vt and clock rule checks on the final layouts. It ended
-with exit 0 after 46 min 50 s. Its final DEFs are byte for byte those of
-the working build whose ``--record`` run renewed the top's rows of
-``runs/signoff.csv`` at the same commit, and the tile's is byte for byte
-release 1.2's, so the record fits both.
+shift check on the final netlists and the four-state reset check on the RTL
+and the synthesized netlists, and the floorplan, slice, Vt and clock rule
+checks on the final layouts. It ended with exit 0 after 46 min 50 s. Its
+final DEFs are byte for byte those of the working build whose ``--record``
+run renewed the top's rows of ``runs/signoff.csv`` at the same commit, and
+the tile's is byte for byte release 1.2's, so the record fits both.
 
 ::
 
@@ -21,7 +21,7 @@ release 1.2's, so the record fits both.
     result: PASS, hold at least 0 on the bound everywhere    (tile, top and flat)
     scan_shift: topo_tile PASS, 16 chains and 4356 scan flops shifted
     scan_shift: topo_top PASS, 16 chains and 76354 scan flops shifted
-    reset_x: topo_top netlist PASS, 3 control outputs known after reset
+    reset_x: topo_top netlist PASS, 3 control outputs known after reset    (synthesized netlists)
     check: pass, utilization 58.8% (cells, taps and macros over the core), target 58% +- 1
     pass, 264 of 264 clock nets carry clock_double_spacing (clock_double_spacing 264)
     pass, 786 of 786 clock nets carry clock_double_spacing (clock_double_spacing 786)

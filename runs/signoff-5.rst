@@ -2,15 +2,16 @@ Clean-checkout sign-off 5 (release 1.4)
 =======================================
 
 ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8 TOP_SIGNOFF_THREADS=8`` was
-run from a fresh clone at commit c5bb379 with an empty ``build/``
-folder. It built both levels from the RTL to GDS, signed each off, ran
-flat timing across the levels, the crosstalk bound of both levels and
-flat, the scan shift and four-state reset checks on the final netlists,
-and the floorplan, slice, Vt, clock rule and spare-cell checks on the
-final layouts. It ended with exit 0 after 44 min 22 s. Its final DEFs and
-netlists are byte for byte those of the working build whose ``--record``
-runs renewed ``runs/signoff.csv`` at the same flow, and its GDS files hold
-the same records but for the date stamps of the library and its cells.
+run from a fresh clone at commit c5bb379 with an empty ``build/`` folder. It
+built both levels from the RTL to GDS, signed each off, ran flat timing
+across the levels, the crosstalk bound of both levels and flat, the scan
+shift check on the final netlists and the four-state reset check on the RTL
+and the synthesized netlists, and the floorplan, slice, Vt, clock rule and
+spare-cell checks on the final layouts. It ended with exit 0 after 44 min
+22 s. Its final DEFs and netlists are byte for byte those of the working build
+whose ``--record`` runs renewed ``runs/signoff.csv`` at the same flow, and
+its GDS files hold the same records but for the date stamps of the library
+and its cells.
 
 ::
 
@@ -21,7 +22,7 @@ the same records but for the date stamps of the library and its cells.
     result: PASS, hold at least 0 on the bound everywhere    (tile, top and flat)
     scan_shift: topo_tile PASS, 16 chains and 4374 scan flops shifted
     scan_shift: topo_top PASS, 16 chains and 76682 scan flops shifted
-    reset_x: topo_top netlist PASS, 3 control outputs known after reset
+    reset_x: topo_top netlist PASS, 3 control outputs known after reset    (synthesized netlists)
     check: pass, utilization 58.4% (cells, taps and macros over the core), target 58% +- 1
     pass, 246 of 246 clock nets carry clock_double_spacing (clock_double_spacing 246)
     pass, 802 of 802 clock nets carry clock_double_spacing (clock_double_spacing 802)
@@ -124,15 +125,15 @@ less than 1%, but its clock arrives 39.5 ps (8.9%) later, its tile pins
 the tree stage, on the placement estimate, by building the top again with
 one setting changed:
 
-====================================================== ============ ============
-Top at the tree stage                                  tile pins,   latest
-                                                       earliest     register
-====================================================== ============ ============
-release 1.3                                            268.8 ps     523.6 ps
-release 1.4's tile, one island of spares (``top_few2``) 257.1 ps     498.2 ps
+======================================================== ============ ============
+Top at the tree stage                                    tile pins,   latest
+                                                         earliest     register
+======================================================== ============ ============
+release 1.3                                              268.8 ps     523.6 ps
+release 1.4's tile, one island of spares (``top_few2``)  257.1 ps     498.2 ps
 38 islands without spare flops on ``clk`` (``top_noff``) 284.2 ps     555.1 ps
-release 1.4, 38 islands with their flops               292.8 ps     577.8 ps
-====================================================== ============ ============
+release 1.4, 38 islands with their flops                 292.8 ps     577.8 ps
+======================================================== ============ ============
 
 Most of the rise comes with the islands' cells, and the rest with the 38
 spare flops, which are sinks of the ungated tree spread over the whole

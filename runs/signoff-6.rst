@@ -2,15 +2,16 @@ Clean-checkout sign-off 6 (release 1.5)
 =======================================
 
 ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8 TOP_SIGNOFF_THREADS=8`` was
-run from a fresh clone at commit 654c19e with an empty ``build/`` folder.
-It built both levels from the RTL to GDS, signed each off, ran flat timing
+run from a fresh clone at commit 654c19e with an empty ``build/`` folder. It
+built both levels from the RTL to GDS, signed each off, ran flat timing
 across the levels, the crosstalk bound of both levels and flat, the scan
-shift and four-state reset checks on the final netlists, and the
-floorplan, slice, Vt, clock rule, spare-cell and pin checks on the final
-layouts. It ended with exit 0 after 62 min 56 s. Its final DEFs and netlists are byte for byte those of
-the working build whose ``--record`` runs renewed ``runs/signoff.csv``.
-The tile's final DEF, netlist, abstract, parasitics and timing views are
-byte for byte those of release 1.4's clean run ``signoff-5``.
+shift check on the final netlists and the four-state reset check on the RTL
+and the synthesized netlists, and the floorplan, slice, Vt, clock rule,
+spare-cell and pin checks on the final layouts. It ended with exit 0 after
+62 min 56 s. Its final DEFs and netlists are byte for byte those of the
+working build whose ``--record`` runs renewed ``runs/signoff.csv``. The
+tile's final DEF, netlist, abstract, parasitics and timing views are byte
+for byte those of release 1.4's clean run ``signoff-5``.
 
 ::
 
@@ -165,7 +166,7 @@ On the final layouts and netlists of this run (``make signoff``):
 
     scan_shift: topo_tile PASS, 16 chains and 4374 scan flops shifted
     scan_shift: topo_top PASS, 16 chains and 76685 scan flops shifted
-    reset_x: topo_top netlist PASS, 3 control outputs known after reset
+    reset_x: topo_top netlist PASS, 3 control outputs known after reset    (synthesized netlists)
     check: pass, utilization 58.4% (cells, taps and macros over the core), target 58% +- 1
     check: pass, 22 channels between 16 macros, 9.642 to 9.720 um against 10 um
     pass, 246 of 246 clock nets carry clock_double_spacing (clock_double_spacing 246)

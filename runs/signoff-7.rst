@@ -5,12 +5,13 @@ Clean-checkout sign-off 7 (release 1.6)
 run from a fresh clone at commit ad36f29, beside the locked files, with an
 empty ``build/`` folder. It built both levels from the RTL to GDS, signed
 each off, ran flat timing across the levels, the crosstalk bound of both
-levels and flat, the scan shift and four-state reset checks on the final
-netlists, and the floorplan, slice, Vt, clock rule, spare-cell and pin
-checks on the final layouts. It ended with exit 0 after 47 min 44 s. Its
-final DEFs and netlists are byte for byte those of the working build whose
-``--record`` runs renewed ``runs/signoff.csv``, and the tile's final DEF,
-netlist, abstract and timing views are byte for byte those of release 1.5.
+levels and flat, the scan shift check on the final netlists and the
+four-state reset check on the RTL and the synthesized netlists, and the
+floorplan, slice, Vt, clock rule, spare-cell and pin checks on the final
+layouts. It ended with exit 0 after 47 min 44 s. Its final DEFs and netlists
+are byte for byte those of the working build whose ``--record`` runs renewed
+``runs/signoff.csv``, and the tile's final DEF, netlist, abstract and timing
+views are byte for byte those of release 1.5.
 
 ::
 
@@ -117,7 +118,7 @@ On the final layouts and netlists of this run (``make signoff``):
 
     scan_shift: topo_tile PASS, 16 chains and 4374 scan flops shifted
     scan_shift: topo_top PASS, 16 chains and 76685 scan flops shifted
-    reset_x: topo_top netlist PASS, 3 control outputs known after reset
+    reset_x: topo_top netlist PASS, 3 control outputs known after reset    (synthesized netlists)
     check: pass, utilization 58.4% (cells, taps and macros over the core), target 58% +- 1
     check: pass, 22 channels between 16 macros, 9.642 to 9.720 um against 10 um
     pass, 246 of 246 clock nets carry clock_double_spacing (clock_double_spacing 246)

@@ -3,13 +3,14 @@ Clean-checkout sign-off 8 (release 1.7)
 
 ``make signoff FLOW_THREADS=8 SIGNOFF_THREADS=8 TOP_SIGNOFF_THREADS=8`` was
 run from a fresh clone at commit e058f05, beside the locked files, with an
-empty ``build/`` folder and an empty ``HOME``. It built both levels from
-the RTL to GDS, signed each off with the testbenches of release 1.7, ran
-flat timing, the crosstalk bound of both levels and flat, the scan shift
-and four-state reset checks, and the floorplan, slice, Vt, clock rule,
-spare-cell and pin checks on the final layouts. It ended with exit 0 after
-58 min 26 s (47 min 44 s for ``signoff-7``, which had five faults to the
-fourteen of this run and ran beside less).
+empty ``build/`` folder and an empty ``HOME``. It built both levels from the
+RTL to GDS, signed each off with the testbenches of release 1.7, ran flat
+timing, the crosstalk bound of both levels and flat, the scan shift check on
+the final netlists and the four-state reset check on the RTL and the
+synthesized netlists, and the floorplan, slice, Vt, clock rule, spare-cell
+and pin checks on the final layouts. It ended with exit 0 after 58 min 26 s
+(47 min 44 s for ``signoff-7``, which had five faults to the fourteen of
+this run and ran beside less).
 
 ::
 
@@ -104,7 +105,7 @@ On the final layouts and netlists of this run:
 
     scan_shift: topo_tile PASS, 16 chains and 4374 scan flops shifted
     scan_shift: topo_top PASS, 16 chains and 76685 scan flops shifted
-    reset_x: topo_top netlist PASS, 3 control outputs known after reset
+    reset_x: topo_top netlist PASS, 3 control outputs known after reset    (synthesized netlists)
       timing of flat: SS setup wns 49.5 tns 0.0 hold wns 30.2 tns 0.0
       timing of flat: FF setup wns 292.9 tns 0.0 hold wns 10.0 tns 0.0
     check: pass, utilization 58.4% (cells, taps and macros over the core), target 58% +- 1
