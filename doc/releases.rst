@@ -1,6 +1,94 @@
 Releases
 ========
 
+1.8
+---
+
+Release 1.8 is commit c525b8d: release 1.6's layouts, rebuilt by the
+clean-checkout run ``signoff-9`` (``runs/signoff-9.rst``) from the same
+frozen RTL (the tile's of commit d672826 and the top's of commit 20f94c7)
+and flow, with the final DEFs byte for byte release 1.7's, and released
+by ``signoff run signoff/NAME.toml --release`` at both levels on those
+layouts. It changes no mask, RTL, constraint or testbench.
+
+What changed against 1.7:
+
+* the interface specification states the response times of host
+  commands: the first byte in ``ring_clk`` cycle *R* + 4 for the top's
+  registers and every refusal with 0x02, and *R* + 14 + 2 · ``NUM_TILES``
+  for tile and broadcast packets; one idle cycle at least between two
+  responses; the cycle of a busy answer; zero data for an unknown op;
+* it states that the top's unlisted register bits read zero, and that the
+  registers of slots ``NUM_TILES`` to 15 exist;
+* it states the edges of the commit and snapshot handshakes: one rule for
+  every level that crosses back to ``ring_clk``, the applied flag at
+  ``clk`` edge *D* + 2, the last event that a time-out's withdrawal can let
+  be tagged, the clear at *D* + 3 of a tagged event in flight, a drop
+  counted at *c* + 2 and a trigger at *c* + 64, and the edge of the done
+  level;
+* it states both resets' windows: no snapshot copy from the second ``clk``
+  edge after ``rst_n`` falls, the ring reset's cycle 0, a response cut
+  short when ``ring_rst_n`` falls, and the last event that a ring reset
+  can let be tagged;
+* the whole sign-off runs the four-state reset check on both final
+  netlists, the tile's alone and the top's with the tile's as its blocks,
+  beside the runs on the RTL and the synthesized netlists; earlier
+  releases ran it on the latter only.
+
+Corrections of the specification, for the RTL of every release from 1.5
+(the top's RTL of commit 20f94c7, which the probe of ``runs/interface-1.rst``
+ran at 16 and 12 tiles):
+
+* a snapshot copies in the first ``clk`` cycle, from the one that begins
+  at the request's arrival edge, in which no counter changes, not in the
+  first cycle after the arrival, as one of two passages said;
+* the ring master leaves ring reset two ``ring_clk`` edges ahead of the
+  ring nodes, not on the same edge; a command whose first byte is in the
+  release's cycle 0 is cut short, and the first command after a ring reset
+  starts at least three ``ring_clk`` cycles after the master drops a
+  snapshot request, not four;
+* after a ring reset, an event sampled at or after the third ``clk`` edge
+  after the master drops the request, at the first ``ring_clk`` edge after
+  ``ring_rst_n`` falls, is never tagged (the fourth in silicon); the text
+  allowed a tag until nine ``ring_clk`` cycles after the release. So a
+  tagged event's last copy comes before the first command after the
+  release can write a shadow;
+* the cases of a main reset that reaches the counters in the copy cycle,
+  or one cycle after it, cannot occur and are gone.
+
+============ ======================= ==========================================
+Level        Release verdict         Sign-off figures, equal to 1.7's
+============ ======================= ==========================================
+topo_tile    SIGNOFF PASS, release   setup +61.7 ps, hold +11.0 ps, 7.29 mW,
+                                     coverage 99.92% of lines, mutants 30 of
+                                     30 and 20 of 20, fault 1 of 1
+topo_top     SIGNOFF PASS, release   setup +64.1 ps, hold +10.0 ps, 119.5 mW,
+                                     coverage 99.69% of lines and 99.39% of
+                                     branches, mutants 30 of 30 and 18 of 20,
+                                     faults 13 of 13
+============ ======================= ==========================================
+
+For integration, nothing changed: the views, pins, timing and power are
+release 1.6's, and the hand-off of release 1.6 stands. A host written to
+release 1.7's text stays safe: every new figure is the behaviour that the
+RTL had, and the ring reset's tag window is shorter than the one stated
+before.
+
+Known weaknesses:
+
+* the top's testbench holds less of the host interface's timing than the
+  specification now states: it waits up to 16 ``ring_clk`` cycles for the
+  top's and the busy responses and 120 for a tile's, allows the applied
+  flag three ``clk`` cycles and the done response five ``ring_clk``
+  cycles, and lets a request withdrawn by a ring reset tag events for nine
+  ``ring_clk`` cycles after the release; its comments still give release
+  1.7's wording;
+* the probe that saw the new figures is zero-delay and judges nothing, and
+  the 13 ``ring_clk`` cycles between a ring reset's first edge and the
+  first shadow write are counted from the RTL, not probed;
+* release 1.7's weaknesses remain, except that the applied flag's edge is
+  now stated.
+
 1.7
 ---
 

@@ -523,6 +523,36 @@ give the causes and fixes.
      -
      - 0 (deck: 0)
      - both SIGNOFF PASS, release; the top's first attempt at ``-j 10`` killed out of memory in its faults
+   * - ``interface-1``
+     - 1714469
+     - top
+     - probe of the host interface's timing on the RTL, 16 and 12 tiles
+     -
+     -
+     -
+     -
+     -
+     - every figure that release 1.8 states seen in 82 simulations; judges nothing
+   * - ``signoff-9``
+     - c525b8d
+     - tile, top
+     - clean checkout to sign-off, crosstalk bound and own checks
+     - tile +61.7, top +64.1; bound tile +5.1, top +11.8, flat +4.8
+     - 0
+     - tile +11.0, top +10.0 (sign-off); bound tile +10.2, top +5.1, flat +5.1
+     -
+     - 0 (deck: 0)
+     - both SIGNOFF PASS, exit 0 in 69 min 40 s; final DEFs byte for byte release 1.7's; four-state reset passes on both final netlists
+   * - ``release-1.8``
+     - c525b8d
+     - tile, top
+     - ``--release`` on ``signoff-9``'s layouts
+     - tile +61.7, top +64.1
+     - 0
+     - tile +11.0, top +10.0
+     -
+     - 0 (deck: 0)
+     - both SIGNOFF PASS, release
 
 Records
 -------
@@ -580,3 +610,6 @@ Records
 * ``runs/interface-1.rst``: the response times, handshake edges and reset
   windows that release 1.8 states in the interface specification, read
   from the RTL and seen in a probe at 16 and 12 tiles.
+* ``runs/signoff-9.rst``: the clean-checkout sign-off of release 1.8, the
+  first to run the four-state reset check on both final netlists, and the
+  release runs.
